@@ -139,12 +139,12 @@ After a core reset the engine accepts beats and discards them until one arrives 
 - ``raw_last`` on a beat that is not the last beat of a tile. The incomplete tile is discarded.
 - ``raw_first`` on any beat but the first of a frame. The incomplete tile, if any, is discarded, and this beat starts a new frame at once, so no beat of the new frame is lost.
 
-In both cases the complete tiles of the open batch close as the last batch of the cut frame, and its last output beat carries ``rgb_last``. If the cut leaves the open batch with no complete tile, the cut frame's output ends without ``rgb_last``. While hunting, ``raw_ready`` is 1 and every beat without ``raw_first`` is dropped.
+In both cases the complete tiles of the open batch close as the last batch of the cut frame, and its last output beat carries ``rgb_last``. If the cut leaves the open batch with no complete tile, the cut frame's output ends without ``rgb_last``. While hunting, ``raw_ready`` is 1 and every beat without ``raw_first`` is dropped. A frame that ends normally, with ``raw_last`` on a tile's last beat, also leaves the engine hunting, so beats between frames are dropped until the next ``raw_first``. A beat with both ``raw_first`` and ``raw_last`` starts a frame and breaks it at once, so nothing of that frame comes out.
 
 Back pressure
 ~~~~~~~~~~~~~
 
-``raw_ready`` is 0 while the engine holds beats that it cannot yet pass on. That happens when a tile would start into an input buffer that is still in use. Each partition has two input buffers, and a batch loads into one of them in all eight partitions. The next batch loads into the other one, and a buffer is free again once the batch that computes from it has finished its last layer. ``raw_ready`` is also 0 until the engine has left reset.
+``raw_ready`` is 0 while the engine holds beats that it cannot yet pass on. That happens when a tile would start into an input buffer that is still in use. Each partition has two input buffers, and a batch loads into one of them in all eight partitions. The first batch after a core reset uses buffer 0. The next batch loads into the other one, and a buffer is free again once the batch that computes from it has finished its last layer. ``raw_ready`` is also 0 until the engine has left reset.
 
 Output stream
 -------------
@@ -300,13 +300,13 @@ The program is a list of up to 16 layers. The descriptor of layer ``L`` is word 
      - 0
      -
 
-Bits 127:0 are what the partitions receive as the layer's descriptor. A layer with destination 2 is a head layer and should be the last. The output side of a head layer is pixels, and it needs window size 8 or less.
+Bits 127:0 are what the partitions receive as the layer's descriptor. A layer with destination 2 is a head layer, has the head bit set and no skip destination, and should be the last. No layer reads the buffer that it writes. The output side of a head layer is pixels, and it needs window size 8 or less.
 
 A layer with ``G`` output groups has ``G`` scale beats. Beat ``g`` holds the scales of output channels ``8g`` to ``8g+7``, channel ``8g+r`` in bits ``16r+15:16r`` as an unsigned number.
 
 The weight stream of a layer is, for each output group ``g``, each tap ``t``, each input word ``w`` and each channel pair ``q``, one beat. The layer has ``G * T * (C/2)`` beats stored, where ``T`` is 9 or 1 taps and ``C`` the source channels plus the skip channels. Tap ``t`` is offset ``(t / 3 - 1, t % 3 - 1)`` in (row, column) for a 3 x 3 kernel, and ``(0, 0)`` for 1 x 1. The words are those of the source, then those of the skip source, with 4 channels in a word of the input buffer or skip buffer 2 and 8 in the others. Pair ``q`` of a word holds its channels ``2q`` and ``2q+1``. In the beat, the signed 8-bit weight from input channel ``2q + j`` of the word to output channel ``8g + r`` is in bits ``64j + 8r + 7 : 64j + 8r``. The stored stream is the one for a single position group; the engine sends it once for each group.
 
-How the network is computed from these fields, and the numbers of the stock program, are in the plan.
+How the network is computed from these fields, and the stock program, are on the page Network arithmetic.
 
 Resets
 ------

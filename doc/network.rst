@@ -12,7 +12,7 @@ Let the grid side be ``n = 2**grid``, the source channels ``Cs`` and the skip ch
 - For ``c >= Cs`` it is channel ``c - Cs`` of the skip source at ``(y, x)``, on the grid of side ``n``.
 - Outside ``0 <= y, x < n`` it is 0 (zero padding).
 
-Channel ``c`` of the input buffer is bits ``16c + 11 : 16c + 4`` of the raw beat, the 12-bit pixel shifted right by 4. All other buffers hold unsigned 8-bit activations.
+A source or skip buffer with ``k`` channels to a word (4 in the input buffer and skip buffer 2, 8 in the others) and ``C`` channels holds channel ``c`` of position ``(y, x)`` of its grid of side ``g`` in byte ``c % k`` of word ``(y * g + x) * (C / k) + c / k``, the inverse of the write rule below. Channel ``c`` of the input buffer is bits ``16c + 11 : 16c + 4`` of the raw beat, the 12-bit pixel shifted right by 4. All other buffers hold unsigned 8-bit activations.
 
 Accumulation
 ------------
