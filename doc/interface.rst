@@ -300,7 +300,7 @@ The program is a list of up to 16 layers. The descriptor of layer ``L`` is word 
      - 0
      -
 
-Bits 127:0 are what the partitions receive as the layer's descriptor. A layer with destination 2 is a head layer, has the head bit set and no skip destination, and should be the last. No layer reads the buffer that it writes. The output side of a head layer is pixels, and it needs window size 8 or less.
+Bits 127:0 are what the partitions receive as the layer's descriptor. A layer with destination 2 is a head layer, has the head bit set and no skip destination, and should be the last. No layer reads the buffer that it writes. The taps times the source and skip channels must be at least 8, because the requantizer needs 8 cycles for an output group of one position group. A 1 x 1 layer on the 4-channel input buffer is therefore written as a 3 x 3 layer with weights on the centre tap only. The output side of a head layer is pixels, and it needs window size 8 or less.
 
 A layer with ``G`` output groups has ``G`` scale beats. Beat ``g`` holds the scales of output channels ``8g`` to ``8g+7``, channel ``8g+r`` in bits ``16r+15:16r`` as an unsigned number.
 
@@ -311,7 +311,7 @@ How the network is computed from these fields, and the stock program, are on the
 Resets
 ------
 
-Each reset passes through a two-stage synchronizer in its own domain, with no asynchronous clear, so it is asserted and released at clock edges. The reset acts from the second rising edge of its clock after the pin falls, and ends at the second rising edge after it rises. While it acts, ``raw_ready`` and ``rgb_valid`` (core) or ``reg_ack`` (register domain) are 0, so no transfer completes on any edge at which the logic behind a port is in reset. A transfer on the first edge after the pin falls completes normally. No output is defined before a reset has acted once.
+Each reset passes through a two-stage synchronizer in its own domain, with no asynchronous clear, so it is asserted and released at clock edges. Count the rising edges of the domain's clock after the pin changes as 1, 2, 3 and so on. When the pin falls, transfers at edges 1 and 2 complete normally, the domain's registers are cleared at edge 3, and from edge 3 on ``raw_ready`` and ``rgb_valid`` (core) or ``reg_ack`` (register domain) are 0, so no transfer completes while the logic behind a port is in reset. When the pin rises, the registers leave reset at edge 3, and a port can complete its first transfer at edge 4. No output is defined before a reset has acted once.
 
 .. list-table:: Reset lengths
    :header-rows: 1
@@ -321,7 +321,7 @@ Each reset passes through a two-stage synchronizer in its own domain, with no as
      - derivation
    * - ``rst_n``
      - 16 ``clk`` cycles, with ``clk`` running
-     - 2 synchronizer stages, 2 spine stages, 1 partition stage and the 4-stage result chain, with room to spare
+     - 2 synchronizer stages, the top's output register, 2 spine stages, the partition's input register and the 4-stage result chain, 10 in all, with room to spare
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - 2 synchronizer stages and the front end's state

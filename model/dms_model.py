@@ -168,6 +168,8 @@ class Layer:
         elif self.window_start + self.window_size > self.out_side:
             problems.append(f"window {self.window_start}, {self.window_size} on an output side of {self.out_side}")
 
+        if self.taps * (self.source_channels + self.skip_channels) < 8:
+            problems.append("a layer needs at least 8 cycles per output group (taps times channels)")
         if self.head != (self.destination == 2):
             problems.append("the head bit and destination 2 must agree")
         if self.head and (self.out_groups != 2 or self.window_size > 8 or self.skip_destination):

@@ -159,19 +159,25 @@ def short_layers():
     return model.place(layers, 611, 1301)
 
 
+# A 1 x 1 layer on the 4-channel input buffer would give the requantizer
+# only 4 cycles per output group, so these layers are 3 x 3 with weights on
+# the centre tap alone, which gives the same values.
+CENTRE_TAP = 4
+
+
 def head_only_program():
     layer = model.Layer(name="head", source=0, source_channels=4, destination=2, head=1, out_groups=2,
-                        kernel3=0, grid_log2=4, window_start=4, window_size=8)
-    weights = np.zeros((16, 4, 1), np.int64)
+                        kernel3=1, grid_log2=4, window_start=4, window_size=8)
+    weights = np.zeros((16, 4, 9), np.int64)
     scales = np.zeros(16, np.int64)
 
     # Every pixel of a quad gets R, Gr + Gb and B of that quad
     for group in range(2):
         for half in range(2):
             base = 8 * group + 3 * half
-            weights[base, 0] = 1
-            weights[base + 1, 1:3] = 1
-            weights[base + 2, 3] = 1
+            weights[base, 0, CENTRE_TAP] = 1
+            weights[base + 1, 1:3, CENTRE_TAP] = 1
+            weights[base + 2, 3, CENTRE_TAP] = 1
             scales[base:base + 3] = (4, 2, 4)
     return model.place([layer], 1500), [weights], [scales]
 
@@ -180,8 +186,14 @@ def head_only_program():
 
 def fill_layer(name, grid, groups, destination, skip_destination=0):
     return model.Layer(name=name, source=0, source_channels=4, destination=destination,
-                       skip_destination=skip_destination, out_groups=groups, kernel3=0,
+                       skip_destination=skip_destination, out_groups=groups, kernel3=1,
                        grid_log2=grid, window_start=0, window_size=1 << grid)
+
+
+def centre_weights(outputs, value):
+    weights = np.zeros((outputs, 4, 9), np.int64)
+    weights[:, :, CENTRE_TAP] = value
+    return weights
 
 
 def extreme_weights(layer):
@@ -205,8 +217,8 @@ def overflow_enc3b():
     middle = model.Layer(name="enc3b", source=1, source_channels=32, destination=1, out_groups=4,
                          kernel3=1, grid_log2=2, window_start=0, window_size=4, shift=20)
     head, head_weights, head_scales = pass_head(2, 32, upsample=1)
-    layers = model.place([fill, middle, head], 1390)
-    weights = [np.full((32, 4, 1), 127), extreme_weights(middle), head_weights]
+    layers = model.place([fill, middle, head], 700)
+    weights = [centre_weights(32, 127), extreme_weights(middle), head_weights]
     scales = [np.ones(32, np.int64), np.full(32, 28, np.int64), head_scales]
     return layers, weights, scales
 
@@ -219,7 +231,7 @@ def overflow_dec2a():
                          window_start=0, window_size=8, shift=20)
     head, head_weights, head_scales = pass_head(1, 16, upsample=0)
     layers = model.place([deep, skip, middle, head], 41)
-    weights = [np.full((32, 4, 1), 127), np.full((16, 4, 1), 127), extreme_weights(middle), head_weights]
+    weights = [centre_weights(32, 127), centre_weights(16, 127), extreme_weights(middle), head_weights]
     scales = [np.ones(32, np.int64), np.ones(16, np.int64), np.full(16, 18, np.int64), head_scales]
     return layers, weights, scales
 
