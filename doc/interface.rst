@@ -326,7 +326,7 @@ Each reset passes through a two-stage synchronizer in its own domain, with no as
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - 2 synchronizer stages and the front end's state
 
-A core reset clears the dispatcher, the sequencer, the merge and every partition's control, and clears the run bit, the error bit and the batch count. The banks and the SRAMs inside the partitions keep their contents. The engine then hunts for ``raw_first``, and an output frame in flight is cut off without ``rgb_last``. A register-port access that was in flight completes once the reset ends, with the core's state after the reset.
+A core reset clears the dispatcher, the sequencer, the merge and every partition's control, and clears the run bit, the error bit and the batch count. The banks and the SRAMs inside the partitions keep their contents. The engine then hunts for ``raw_first``, and an output frame in flight is cut off without ``rgb_last``. A core-domain access that is in flight when a core reset arrives is acknowledged once the reset ends. It was carried out either before the reset, which then clears what it set in the core's registers, or after it, and the host cannot tell which. After a core reset the host should therefore write ``CONTROL`` again. A ``BANK_WRITE`` in flight has written its word in either case, because the banks are not reset.
 
 A register-domain reset alone clears the front end and drops ``reg_ack``. The staging word and the payload of a crossing are not reset, so a crossing in flight completes in the core with its old data or not at all. The host must restart its access after the reset.
 

@@ -38,6 +38,6 @@ module dms_lane
     drained <= accumulator;
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(acc_enable && !acc_clear && sum[ACC_WIDTH] != sum[ACC_WIDTH-1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(acc_enable && !acc_clear && sum[ACC_WIDTH] != sum[ACC_WIDTH-1]));
 
 endmodule

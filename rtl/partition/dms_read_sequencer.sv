@@ -186,6 +186,6 @@ module dms_read_sequencer
   end
 
   // A trigger must never fall inside the column reads of a word
-  assert property (@(posedge clk) disable iff (reset) !(active && (prefetch || word_done)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(active && (prefetch || word_done)));
 
 endmodule

@@ -56,6 +56,6 @@ module dms_result_hop (
   end
 
   // The top keeps other partitions' words away from a drain
-  assert property (@(posedge clk) disable iff (reset) !(insert && chain_in_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(insert && chain_in_valid));
 
 endmodule

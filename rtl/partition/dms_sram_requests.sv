@@ -217,12 +217,12 @@ module dms_sram_requests
   end
 
   // One access a cycle on every single-port macro
-  assert property (@(posedge clk) disable iff (reset) !(input_read[0] && tile_write[0]));
-  assert property (@(posedge clk) disable iff (reset) !(input_read[1] && tile_write[1]));
-  assert property (@(posedge clk) disable iff (reset) !(activation_read[0] && activation_store[0]));
-  assert property (@(posedge clk) disable iff (reset) !(activation_read[1] && activation_store[1]));
-  assert property (@(posedge clk) disable iff (reset) !(read_request[READ_SKIP_1] && write_skip_1));
-  assert property (@(posedge clk) disable iff (reset) !(read_request[READ_SKIP_2] && write_skip_2));
-  assert property (@(posedge clk) disable iff (reset) !(drain_read && write_output));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(input_read[0] && tile_write[0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(input_read[1] && tile_write[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(activation_read[0] && activation_store[0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(activation_read[1] && activation_store[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_request[READ_SKIP_1] && write_skip_1));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_request[READ_SKIP_2] && write_skip_2));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(drain_read && write_output));
 
 endmodule

@@ -57,7 +57,7 @@ module dms_write_sequencer
   end
 
   // The next copy must wait for the last row of the one before
-  assert property (@(posedge clk) disable iff (reset) !(drain_copy && requantize_valid && requantize_row != 3'd7));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(drain_copy && requantize_valid && requantize_row != 3'd7));
 
   // Cycles since each copy. Row r of column c is in its collection register
   // r + c + 6 cycles after the copy, which places every write slot below.

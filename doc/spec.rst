@@ -1,0 +1,537 @@
+Specification
+=============
+
+shaoyang-dms is the demosaic engine of a smartphone camera ISP. It runs a small U-Net over 32 x 32 raw Bayer tiles and returns the 16 x 16 centre of each tile as 10-bit RGB. The design is a long strip in ASAP7. Eight identical hardened partitions (``dms_partition``, instances ``u_partition_0`` to ``u_partition_7``) do the arithmetic, standing in two rows of four on either side of a central spine. The top level (``dms_top``) sits at the west end and holds the tile dispatcher, the layer sequencer with its four weight banks, and the output merge. The core runs at 1.125 GHz (889 ps) and the register port at 200 MHz.
+
+The plan comes to about 222,000 cells and 60 SRAM macros, with about 14,000 cells of the top's own and about 26,000 in each partition. These cell counts are the plan's estimates. Synthesis fixes them at RTL freeze. The ports, registers, program format and partition pins are defined in :doc:`interface`, and the arithmetic, stock program and schedule in :doc:`network`. This page does not repeat them.
+
+Operation
+---------
+
+The host loads the program into the weight banks through the register port and then sets the run bit. From then on the engine works on its own. The raw front end sends frames as tiles of 256 beats, one Bayer quad per beat, and the RGB back end takes 128 beats per tile in the same tile order.
+
+The dispatcher collects the tiles of a frame into batches of up to eight. Tile ``k`` of a batch goes to partition ``k``, so every batch starts at partition 0 and a short batch at the end of a frame uses the lowest partitions. A batch closes after its eighth tile or after the tile that carries ``raw_last``. For example, a frame of 11 tiles makes a batch of eight on partitions 0 to 7 and then a batch of three on partitions 0 to 2.
+
+Each partition has two input buffers. A batch loads into the same buffer number in all eight partitions, and the next batch loads into the other one. The buffer number goes out with every tile start command and with the batch start command. A buffer becomes free again once the batch computing from it has finished its last layer. While the next tile has no free buffer, the dispatcher holds ``raw_ready`` at 0.
+
+The sequencer starts a batch when the run bit is set and every tile of the batch is loaded. It sends a batch start command, then runs the whole program on the weight bus. All eight partitions step through every layer in lockstep, including partitions that have no tile in a short batch. Those compute on stale buffer contents, and their results are never drained. Before a head layer the sequencer waits until the previous batch has left the output buffers.
+
+When a batch has finished, the merge asks each partition in tile order for its results, 16 words per drain command, and drives the output stream. A drain goes to another partition of the same row only when that row has no words in flight, so words from two partitions never meet on one chain.
+
+After a core reset, or when the framing breaks, the dispatcher hunts for a beat with ``raw_first`` (see "Frame recovery" in :doc:`interface`).
+
+Network and schedule
+--------------------
+
+The network packs each 2 x 2 quad into four channels at quad resolution (16 x 16 positions). It has three levels of 8, 16 and 32 channels with two 3 x 3 convolutions per level, stride-2 downsampling in enc2a and enc3a, nearest upsampling with skip concatenation in the decoder, and a 1 x 1 head that gives the R, G and B of the four pixels of each quad. Only the centre 8 x 8 quads leave the partition, so the last four layers compute only the window that those pixels depend on (6 x 6, 10 x 10, 8 x 8 and 8 x 8). This changes no output pixel.
+
+Each partition has 8 x ``LANE_COLUMNS`` int8 MAC lanes, 8 output channels by ``LANE_COLUMNS`` positions, with 26-bit accumulators. A 128-bit weight beat carries the weights of 8 output channels for two consecutive input channels of one tap and lasts two cycles, one input channel per cycle. The loop order is position group, output group, tap, input word, channel pair. Each lane column reads one activation word at a time (8 channels of one position, or 4 in the input buffer and skip buffer 2) and keeps it in a staging register while its channels are used, with a second one for the next word. With three columns that is 3 reads in 8 cycles from an 8-channel buffer and 3 in 4 from a 4-channel one, so no single-port buffer is asked for two accesses in one cycle. Weights are streamed again for every position group, so no partition stores a layer's weights.
+
+A layer takes ``ceil(W*W / LANE_COLUMNS) * G * T * C`` cycles of arithmetic (see "Schedule" in :doc:`network`). For the stock program this gives:
+
+.. list-table:: Cycles per batch of the stock program
+   :header-rows: 1
+
+   * - level
+     - layers
+     - 24 lanes
+     - 16 lanes
+   * - 1, encoder
+     - enc1a, enc1b
+     - 9,288
+     - 13,824
+   * - 2, encoder
+     - enc2a, enc2b
+     - 9,504
+     - 13,824
+   * - 3
+     - enc3a, enc3b
+     - 10,368
+     - 13,824
+   * - 2, decoder
+     - dec2a, dec2b
+     - 22,464
+     - 32,832
+   * - 1, decoder and head
+     - dec1a, dec1b, head
+     - 9,280
+     - 13,616
+   * - arithmetic
+     -
+     - 60,904
+     - 87,920
+   * - layer changes
+     -
+     - 726
+     - 726
+   * - batch
+     -
+     - 61,630
+     - 88,646
+
+As an example, dec2a has W = 8, G = 2, T = 9 and C = 48, which is 22 position groups at 3 columns and 22 x 2 x 9 x 48 = 19,008 cycles. It is the largest layer by far because it reads 48 channels.
+
+The layer changes are the eleven descriptor beats and 22 scale beats at two cycles each (66 cycles) and the gaps ``START_GAP`` and ``END_GAP`` of the package, 60 cycles for each of the 11 layers (660 cycles). Tile loading overlaps the previous batch, because it goes into the other input buffer, and draining overlaps the next batch up to its head layer.
+
+The requirement is eight tiles in at most 80,000 cycles, or 2,048 output pixels per 80,000 cycles (28.8 Mpixel/s). At 24 lanes (``LANE_COLUMNS`` = 3) the batch takes about 61,630 cycles, which leaves 18,370 cycles (23%) of margin and gives about 37 Mpixel/s. At 16 lanes (``LANE_COLUMNS`` = 2) the batch takes about 88,650 cycles and misses the target, so 16 lanes is only a fallback for area. The testbench's sustained workload reports the measured figure as ``FIGURE batch_cycles``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - job
+   * - top
+     - tile dispatcher
+     - Takes raw beats, tracks framing with ``raw_first`` and ``raw_last``, sends tile start commands and the beats of tile ``k`` of a batch to partition ``k`` on the tile bus, and holds ``raw_ready`` at 0 while the next tile has no free input buffer.
+   * - top
+     - layer sequencer
+     - Reads descriptors, scales and weights from the four weight banks, one bank read per beat with the half selected, and drives the weight bus. Starts a batch only while the run bit is set and all of its tiles are loaded, and waits before a head layer until the previous batch has drained.
+   * - top
+     - output merge
+     - Sends drain commands in tile order, keeps one FIFO per row chain, asks for a burst only when that FIFO has room for it and for every word already in flight, and pops the FIFOs in tile order onto the output stream.
+   * - top
+     - register port
+     - The ``reg_clk`` front end with ``IDENT`` and the 256-bit staging word, and the crossings into the core for the run bit, status, error bit and bank accesses.
+   * - top
+     - spine
+     - Output registers of the weight, tile and command buses and of the partitions' reset, stations S0 and S1, the local stations at pairs 0 and 1, repeaters, the ties for ``partition_id`` and for the easternmost chain inputs, and the clock trunk.
+   * - partition
+     - control
+     - Registers the spine pins, latches each layer's descriptor, runs the loop counters in lockstep with the weight bus, and generates every SRAM address.
+   * - partition
+     - lane array
+     - 8 x ``LANE_COLUMNS`` MAC lanes with their weight register, which holds one whole beat, and two activation staging registers per column.
+   * - partition
+     - requantizer
+     - Per-channel scale, rounding shift, ReLU and clamp, then the write to the destination buffer and, where asked, to a skip buffer.
+   * - partition
+     - result hop
+     - Reads two output pixels into one 64-bit word for a drain and inserts it into the row chain in place of the word from the east, through one register per partition.
+
+The dispatcher, sequencer and merge share one command bus, one command per cycle. Partitions send nothing back to the top except the result chain and scan. The schedule is fixed by the descriptors, so the top always knows when every partition finishes a layer.
+
+Memories
+--------
+
+Every SRAM is a single-port macro of the ASAP7 platform behind a wrapper in ``rtl/``. The macro inside each wrapper instance is named ``u_macro``, so partition 3's first input buffer is ``u_partition_3/u_input_buffer_0/u_macro``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - macro
+     - size (um)
+     - count
+     - contents
+   * - top
+     - ``u_weight_bank_0`` to ``u_weight_bank_3``
+     - fakeram7_256x256
+     - 33.25 x 84
+     - 4
+     - the program space of 1,024 words of 256 bits
+   * - partition
+     - ``u_input_buffer_0``, ``u_input_buffer_1``
+     - fakeram_256x64
+     - 16.72 x 42
+     - 16
+     - raw tiles, one quad per word
+   * - partition
+     - ``u_activation_buffer_0``, ``u_activation_buffer_1``
+     - fakeram_256x64
+     - 16.72 x 42
+     - 16
+     - activation buffers A and B
+   * - partition
+     - ``u_skip_buffer_1``
+     - fakeram_256x64
+     - 16.72 x 42
+     - 8
+     - enc1b output, 16 x 16 positions of 8 channels
+   * - partition
+     - ``u_skip_buffer_2``
+     - fakeram7_256x32
+     - 8.36 x 42
+     - 8
+     - enc2b output, 8 x 8 positions of 16 channels at 4 channels per word
+   * - partition
+     - ``u_output_buffer``
+     - fakeram7_256x32
+     - 8.36 x 42
+     - 8
+     - 256 RGB pixels of 30 bits
+
+That is 4 macros in the top and 7 in each partition, 60 in all. The stock program fills 953 of the 1,024 bank words, which are 931 words of weights, 11 of scales and 11 descriptors.
+
+The platform's own Verilog model of these macros ORs a write into the old word and drives X on a cycle without ``ce_in``. The project simulates with its own behavioural models in ``rtl/models/``, and no logic relies on read data holding after a read. Read data is registered next to the macro pins before any logic uses it. The macros have one timing view for every corner, so every timing figure through them is an estimate, and the constraints derate them by 10% each way.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode (``func``)
+     - scan shift mode (``shift``)
+     - reaches
+   * - ``clk``
+     - 889 ps (1.125 GHz)
+     - 4 ns (250 MHz)
+     - all of the top except the register port front end, the spine and all eight partitions
+   * - ``reg_clk``
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 4 ns (250 MHz)
+     - the register port front end only
+
+Both clocks enter on the west edge. ``clk`` runs as one tree along the spine to the stations and to each partition's ``clk`` pin, balanced so that all eight pins see the same arrival. A partition has ``clk`` alone. No clock is divided or generated inside the design.
+
+Every path between the two clocks ends at a two-stage synchronizer (``dms_sync``) or at a register that loads held data under a synchronized request. A bank write assembles the 256-bit staging word on the ``reg_clk`` side and crosses it once, held while the request passes the synchronizer, and the core copies it a fixed number of cycles after the request arrives. One core period (889 ps) bounds every crossing path. The clocks stay asynchronous in shift mode as well, because no scan chain mixes them.
+
+Resets and run control
+----------------------
+
+Each reset pin enters a plain two-stage synchronizer in its own domain (``dms_reset_sync``), with no asynchronous clear. The reset is therefore asserted and released at clock edges, at the third edge after the pin changes, and every register of the domain sees it at the same edge. The interface page counts the edges. The synchronizer's output is a synchronous reset for the rest of the domain. ASAP7 has no scan flop with an asynchronous reset, and the plain synchronizer keeps the handshake outputs from changing between edges. Every clock gate in front of registers that have a reset includes the domain's reset in its enable, so the reset also reaches the registers behind a closed gate. The bank staging word and the core's result word have no reset, because they must keep their contents through one, and their gates leave the reset out.
+
+``raw_ready`` and ``rgb_valid`` are ANDed after their port registers with the core synchronizer's output, and ``reg_ack`` with the register domain's. No transfer completes while the logic behind a port is in reset.
+
+The core reset reaches the partitions along the same path as a command, from the top's reset output register through S0, then S1 or a local station, to each partition's input register. All eight partitions enter and leave reset in the same cycle, four cycles after the top's own logic. That is the delay of a command too, so a command that the top sends in its first cycle after reset reaches partitions that have already left it.
+
+The minimum lengths follow from the deepest state that each reset must clear:
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - what it must cover
+     - cycles
+   * - ``rst_n``
+     - 2 synchronizer stages, then 4 registers from the top to the partitions' logic (reset output register, S0, S1 or a local station, partition input register), then 4 result chain registers. The merge must still be in reset when the last word that the partitions sent before their own reset took hold arrives at its input.
+     - 10, specified as 16 ``clk`` cycles
+   * - ``reg_rst_n``
+     - 2 synchronizer stages, then the 2 stages of the acknowledge returning from the core, so that an acknowledge in flight cannot complete the host's next access.
+     - 4 ``reg_clk`` cycles
+
+Each clock must run throughout its reset. The 16-cycle core figure leaves 6 cycles to spare. The outcome of each reset alone, of both together, and of a reset in the middle of a register access, is given in "Resets" in :doc:`interface`. In short, a core reset clears the dispatcher, sequencer, merge and every partition's control, clears the run bit, the error bit and the batch count, and cuts off an output frame in flight without ``rgb_last``. The banks and the partitions' SRAMs keep their contents. A register-domain reset clears only the front end, and the host must restart its access.
+
+The run bit (``CONTROL`` bit 0) lives in the core domain and resets to 0, so after a reset no batch starts until the host has loaded the program and set it. Clearing it lets the batch in flight finish, and busy falls at the end of that batch's last layer. A bank access while busy is acknowledged without effect and sets the sticky error bit, so the register port never waits on the engine. To change the program, the host clears run, waits for busy to fall, loads the banks and sets run again.
+
+Test and scan
+-------------
+
+The design has full scan with clock gating. Every flip-flop is a scan flop of the platform and every clock gate is the platform's integrated gate behind ``dms_clock_gate``, with its test enable on ``scan_en``. The platform's default don't-use list bars both kinds of cell, so the flow sets its own.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at 4 ns. ``test_mode`` exists only at the top, where it takes the reset synchronizers out of the path so that each reset pin acts directly on its domain. In functional mode both pins are 0.
+
+Each partition has 4 chains (``scan_in[3:0]`` to ``scan_out[3:0]``). The top has 11:
+
+.. list-table:: Scan chains of the top
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - contents, from scan in to scan out
+   * - 0 to 3
+     - ``clk``
+     - partition chain ``i`` of ``u_partition_6``, ``u_partition_4``, ``u_partition_2`` and ``u_partition_0``, for top chain ``i``
+   * - 4 to 7
+     - ``clk``
+     - partition chain ``i - 4`` of ``u_partition_7``, ``u_partition_5``, ``u_partition_3`` and ``u_partition_1``
+   * - 8, 9
+     - ``clk``
+     - the top's own ``clk`` registers, in two halves
+   * - 10
+     - ``reg_clk``
+     - the register port front end
+
+Chains 0 to 7 each pass through the four partitions of one row from east to west, so they leave from pair 0 near the ports. No chain mixes clocks. Chain lengths come from synthesis.
+
+Fixed latencies
+---------------
+
+The weight broadcast is counted for each beat from the edge at which a bank samples the beat's read address. Both halves of a bank word take the same path, because the sequencer reads the bank once per beat.
+
+.. list-table:: Weight broadcast
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - 1
+     - sequencer output register
+     - west block, beside the bank pins
+   * - 2
+     - station S0
+     - spine, west end
+   * - 3
+     - station S1 for pairs 2 and 3, local station of pair 0, local station of pair 1, all loaded from the S0 trunk
+     - spine
+   * - 4
+     - partition input register
+     - every partition, beside its spine-edge pins
+   * - 5
+     - lane weight register, one whole beat
+     - every partition
+
+That is 5 cycles against the limit of 6, at the same edge in all eight instances. The tile bus, the command bus and the partitions' reset take the same registers up to edge 4 (``SPINE_STAGES`` = 2 stations between the top's output registers and the partition pins). The spare cycle is kept for a third station in case the 350 um span from S0 to S1 does not close.
+
+The result chain carries 64-bit words with one register per partition. The north row chain runs ``u_partition_6`` to 4 to 2 to 0 and into the merge, and the south row chain runs 7 to 5 to 3 to 1. The east chain inputs of partitions 6 and 7 are tied to 0. The chain never stalls. Its latency is counted from the edge that loads a word into partition 6's or 7's chain register:
+
+.. list-table:: Result chain
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 1
+     - chain register of pair 2
+   * - 2
+     - chain register of pair 1
+   * - 3
+     - chain register of pair 0
+   * - 4
+     - merge input register
+   * - 5
+     - ``rgb_data`` port register, when that row's FIFO is empty and ``rgb_ready`` is 1
+
+That is 5 cycles against the limit of 7. The testbench measures both latencies in every partition.
+
+Floorplan
+---------
+
+The strip sits between the ISP's raw front end to the north and its RGB back end to the south, with its long axis east-west. All signal ports enter on the west edge, and the north, south and east edges carry no signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - position (um)
+     - contents
+   * - strip
+     - 810.0 x 201.96
+     - origin at 0, 0
+     - everything below
+   * - west block
+     - 108.0 x 201.96
+     - x 0 to 108.0
+     - four weight banks, sequencer, dispatcher, merge, register port, reset synchronizers
+   * - partition
+     - 165.024 x 87.48
+     - origins at x = 117.936 + 174.96 p for pair p, south row at y = 0 in MX, north row at y = 114.48 in R0
+     - ``u_partition_0`` to ``u_partition_7``, even numbers in the north row
+   * - spine
+     - 27.0 tall, full length
+     - y 87.48 to 114.48
+     - stations, repeaters, ties, clock trunk
+   * - channels
+     - 9.936 wide
+     - west of each pair
+     - top wiring between the west block and pair 0 and between pairs, and the merge input registers west of pair 0
+   * - east margin
+     - 2.16 wide
+     - x 807.84 to 810.0
+     - ties for the easternmost chain inputs
+
+The partition's size follows from its contents. At 0.13 um2 per standard cell, 26,000 cells take about 3,380 um2. Its seven macros take 4,213 um2 (five of 702.24 and two of 351.12). At 53% utilization, counted as (standard cells + macros) over the outline, that asks for about 14,330 um2. The outline is 165.024 x 87.48 um = 14,436 um2, which gives 52.6%. The width is 382 steps of 0.432 um, the least common multiple of the 0.054 um site and the 0.048 um M5 pitch. The height is 324 rows of 0.27 um, an even number, so that a mirrored copy starts and ends on the same rail as an unmirrored one. The outline is fixed from the synthesized area at RTL freeze, and 52.6% is the plan's estimate until then.
+
+The strip's height is two partitions and the spine, 2 x 87.48 + 27.0 = 201.96 um. Its length is the west block, four partitions, four channels and the east margin, 108.0 + 4 x 165.024 + 4 x 9.936 + 2.16 = 810.0 um. That is 4.0:1. The spine's 27 um is what a 4:1 outline leaves between the rows, and it holds one copy of every bus (see :doc:`bus_plan`). The channels are 23 steps of 0.432 um, within the 10 um limit. The east margin exists because the top cannot reach a pin that lies on its own outline, and the chain inputs of partitions 6 and 7 need tie cells to the east of them.
+
+Every partition pin must land on a track of the top. The chain pins are on M4, whose horizontal tracks lie at y = 0.012 + 0.048 k, and the spine-edge pins on M5, whose vertical tracks lie at x = 0.012 + 0.048 k, in the partition and in the top alike.
+
+- Along x, every origin is a multiple of 0.432 um and therefore of 0.048 um, and neither R0 nor MX moves the pins in x. The M5 pins of both rows land on track, and a north pin stands directly above its south twin.
+- The north row stands in R0 at y = 114.48 = 2,385 x 0.048, so its M4 pins land on track.
+- The south row stands in MX at y = 0, which puts a pin at local y on 87.48 - y. With 87.48 = 1,822 x 0.048 + 0.024, a pin at 0.012 + 0.048 k lands at 0.012 + 0.048 (1,822 - k), which is again a track.
+
+A chain output leaves on the same track as the matching input on the other side, so every chain wire crosses a channel straight.
+
+Inside a partition the seven SRAMs stand in one row along the outer long edge, away from the spine. Each macro has all its pins on M4 along one 42 um side, so the macros stand in pairs back to back (R0 and MY), and neighbouring pairs face each other across pin channels of about 10 um. The output buffer faces the west edge, where the result hop register sits. The row is about 148 um long. The lanes, requantizer and control fill the band of about 44 um between the SRAM row and the spine edge, where the spine pins arrive in one group at the middle of the edge. SRAM read data is registered beside the macro pins before it travels to the lanes. The chain input crosses the partition from the east edge to reach the hop register. The standard cells take about a third of the area left beside the macros.
+
+In the west block the four banks form two mirrored pairs, one north and one south of the spine, with their 84 um pin sides facing a vertical channel that opens onto the spine. The sequencer's output registers sit in that channel beside the pins. The port logic takes the column along the west edge, with the tile stream toward the north and the output stream toward the south, following the front end and back end.
+
+Partitions route signals on M1 to M5 and the top on M1 to M7. The spine buses run on M4 in the spine and on M6 over the partitions' spine-side edges. M8 and M9 carry the top's power mesh.
+
+Power
+-----
+
+The estimate below is for the typical corner (0.7 V, 25 C).
+
+.. list-table:: Planned power
+   :header-rows: 1
+
+   * - consumer
+     - each
+     - count
+     - total
+   * - fakeram7_256x256
+     - 8 mW
+     - 4
+     - 32 mW
+   * - fakeram_256x64
+     - 3 mW
+     - 40
+     - 120 mW
+   * - fakeram7_256x32
+     - 2 mW
+     - 16
+     - 32 mW
+   * - logic
+     -
+     -
+     - 150 to 250 mW
+   * - strip
+     -
+     -
+     - 334 to 434 mW
+
+Over the strip's 0.1636 mm2 that is 2.0 to 2.7 W/mm2. A partition draws about 37 to 48 mW, of which 19 mW is its SRAMs. The densest spot is the west block, whose banks alone draw 32 mW in about 0.011 mm2.
+
+The design has one supply, VDD and VSS, with no power switching. In a partition the cell rails connect to vertical straps on M5, and those M5 straps are the partition's power pins. The top's mesh on M8 and M9 drops through M7 and M6 onto the partitions' M5 straps and onto the top's own rows. The top's M6 straps keep out of the bands over the partitions' spine-side edges, which the bus branches use. For analysis the strip is fed on its M9 straps at points on a 40 um grid, which stand for the chip's bump array.
+
+The static IR limit is 2% per rail, and the drops of the two levels add. We split it as 1.7% for the top, from the feed points to the partitions' M5 pins and the top's cells, and 0.3% inside a partition, from its M5 pins to its cells. At 0.7 V that is 11.9 mV and 2.1 mV. A partition's own path is short and its drop is expected near 0.15%, so 0.3% gives it twice that, and the top keeps the rest for the long mesh and the bank area.
+
+Port budgets
+------------
+
+Budgets count from the mean arrival of the clock at the level's registers, so they hold for any insertion delay. In shift mode every port has 2 ns each way at 4 ns.
+
+.. list-table:: Top port budgets in functional mode
+   :header-rows: 1
+
+   * - group
+     - ports
+     - clock
+     - input delay
+     - output delay
+   * - tile stream
+     - ``raw_*``
+     - ``clk``
+     - 355 ps
+     - 355 ps
+   * - output stream
+     - ``rgb_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - register port
+     - ``reg_*``
+     - ``reg_clk``
+     - 2.5 ns
+     - 2.5 ns
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``, chain 10 on ``reg_clk``
+     - 400 ps
+     - 400 ps
+   * - resets
+     - ``rst_n``, ``reg_rst_n``
+     - none
+     - asynchronous, at most 889 ps to the synchronizer's first stage
+     -
+   * - test mode
+     - ``test_mode``
+     - none
+     - static, 0 in functional mode
+     -
+
+Every input is driven by a BUFx4_ASAP7_75t_L and every output drives 4 fF.
+
+.. list-table:: Partition pin budgets in functional mode
+   :header-rows: 1
+
+   * - group
+     - pins
+     - input delay
+     - output delay
+   * - spine buses and reset
+     - ``weight_*``, ``tile_*``, ``command_*``, ``rst_n``
+     - 500 ps
+     -
+   * - result chain
+     - ``chain_in_*``, ``chain_out_*``
+     - 200 ps
+     - 700 ps
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 400 ps
+     - 400 ps
+   * - identity
+     - ``partition_id``
+     - static, tied at the top
+     -
+
+The spine budget leaves the partition 889 - 500 - 25 = 364 ps from its pins to its input registers, which sit beside them. The top's longest station-to-pin wire runs from S1 to pair 3 and is about 270 um long. At about 0.8 ps per um with repeaters (see :doc:`bus_plan`) and about 80 ps of clock-to-output, its data arrives after about 300 ps, within the 500 ps.
+
+The two chain budgets meet across a channel. A chain output may take 889 - 700 - 25 = 164 ps inside its partition, from the hop register at the west edge to the pin. The 10 um channel wire adds a few picoseconds, which keeps the arrival at the next partition's east pin within the 200 ps that it assumes. That partition then has 889 - 200 - 25 = 664 ps for the 165 um crossing, the insert multiplexer and its own hop register.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - planned
+     - checked by
+   * - core clock, setup
+     - 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty
+     - closed at both levels and flat
+     - sign-off timing with extracted parasitics
+   * - hold
+     - at SS and FF (0.77 V, 0 C), 8 ps uncertainty
+     - closed
+     - sign-off timing
+   * - register port clock
+     - 5 ns, asynchronous, crossings within 889 ps
+     - closed
+     - sign-off timing and crossing check
+   * - scan shift
+     - 4 ns on every clock
+     - closed
+     - sign-off timing, scan shift simulation through every chain
+   * - port budgets
+     - as above
+     - met
+     - sign-off port budgets and skew at port registers
+   * - threshold voltage mix
+     - SLVT at most 25% of cells at each level
+     - within the limit
+     - synthesis cell report
+   * - cells
+     - partition 52,000, top's own 28,000
+     - 26,000 and 14,000 (estimates)
+     - synthesis
+   * - partition utilization
+     - 53%, fixed at RTL freeze
+     - 52.6% (estimate)
+     - floorplan check
+   * - channels between partitions
+     - at most 10 um
+     - 9.936 um
+     - floorplan check
+   * - weight broadcast
+     - at most 6 cycles, the same in all eight
+     - 5 cycles
+     - latency testbench
+   * - result chain
+     - one cycle per hop, at most 7 to the port register
+     - 5 cycles
+     - latency testbench
+   * - throughput
+     - ``bench_batch_cycles`` at most 80,000
+     - about 61,630 at 24 lanes
+     - sustained workload in the testbench
+   * - static IR drop
+     - 2% per rail, 1.7% top and 0.3% partition
+     - about 0.15% in a partition
+     - sign-off power grid check
+   * - routing layers
+     - partition M1 to M5, top M1 to M7, power M8 and M9
+     - as limited
+     - floorplan check and sign-off
+
+Every figure in the planned column is the plan's estimate until the run that measures it. The results of those runs are kept in ``runs/``.
