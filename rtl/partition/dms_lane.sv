@@ -38,6 +38,16 @@ module dms_lane
     drained <= accumulator;
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(acc_enable && !acc_clear && sum[ACC_WIDTH] != sum[ACC_WIDTH-1]));
+  // The checks rest until the reset has acted once, because a random start
+  // state before it is not a state of the design.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(acc_enable && !acc_clear && sum[ACC_WIDTH] != sum[ACC_WIDTH-1]));
 
 endmodule

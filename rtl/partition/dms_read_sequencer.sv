@@ -185,7 +185,17 @@ module dms_read_sequencer
     assign staging_load[c][1] = load_3 && column_3 == 2'(c) && slot_3;
   end
 
+  // The checks rest until the reset has acted once, because a random start
+  // state before it is not a state of the design.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A trigger must never fall inside the column reads of a word
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(active && (prefetch || word_done)));
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(active && (prefetch || word_done)));
 
 endmodule

@@ -55,7 +55,17 @@ module dms_result_hop (
     end
   end
 
+  // The checks rest until the reset has acted once, because a random start
+  // state before it is not a state of the design.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The top keeps other partitions' words away from a drain
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(insert && chain_in_valid));
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(insert && chain_in_valid));
 
 endmodule

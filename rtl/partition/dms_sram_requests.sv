@@ -216,13 +216,23 @@ module dms_sram_requests
     output_data <= pixel_word;
   end
 
+  // The checks rest until the reset has acted once, because a random start
+  // state before it is not a state of the design.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // One access a cycle on every single-port macro
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(input_read[0] && tile_write[0]));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(input_read[1] && tile_write[1]));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(activation_read[0] && activation_store[0]));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(activation_read[1] && activation_store[1]));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_request[READ_SKIP_1] && write_skip_1));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_request[READ_SKIP_2] && write_skip_2));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(drain_read && write_output));
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(input_read[0] && tile_write[0]));
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(input_read[1] && tile_write[1]));
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(activation_read[0] && activation_store[0]));
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(activation_read[1] && activation_store[1]));
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(read_request[READ_SKIP_1] && write_skip_1));
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(read_request[READ_SKIP_2] && write_skip_2));
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(drain_read && write_output));
 
 endmodule

@@ -56,8 +56,18 @@ module dms_write_sequencer
     end
   end
 
+  // The checks rest until the reset has acted once, because a random start
+  // state before it is not a state of the design.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The next copy must wait for the last row of the one before
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(drain_copy && requantize_valid && requantize_row != 3'd7));
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(drain_copy && requantize_valid && requantize_row != 3'd7));
 
   // Cycles since each copy. Row r of column c is in its collection register
   // r + c + 6 cycles after the copy, which places every write slot below.
