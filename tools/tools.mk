@@ -10,8 +10,11 @@ LAYPNR := laypnr
 POPPY := poppy
 EQCHECK := eqcheck
 
-# The layout flow runs its OpenROAD steps on laypnr
+# The layout flow runs its OpenROAD steps on laypnr, with two hooks in its own commands:
+# timing estimates from the platform's extraction rules, and repair that closes every
+# endpoint it can reach even where others cannot meet.
 OPENROAD_EXE := $(shell command -v $(LAYPNR))
+FLOW_HOOKS := tools/hooks
 
 # Synthesis of one level
 # $(call synthesize,TOP,OUT,SDC,RTL,MACRO_LIBS,BLACKBOXES)
@@ -27,19 +30,26 @@ endef
 # Equivalence of a synthesized level with its RTL
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real
 # folder with every input one level below. Only exit code 0 is a pass.
-# $(call prove,TOP,OUT,NETLIST,STAGES,RTL,MACRO_LIBS,BLACKBOXES,CLOCKS,RESETS)
-# RESETS are words PORT=LEVEL.
+# $(call prove,TOP,OUT,NETLIST,STAGES,RTL,MACRO_LIBS,BLACKBOXES,CLOCKS,RESETS,REMOVED,CONSTANTS)
+# RESETS and CONSTANTS are words PORT=LEVEL. REMOVED names outputs that scan rewires:
+# they are taken off the reference and turned into wires in a copy of the netlist.
 define prove
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(6)) $(addprefix --blackbox ,$(7)) \
+	  $(addprefix --remove-port ,$(10)) \
 	  --findings $(2)/in/findings.txt -o $(2)/in/reference.v $(5) > $(2)/reference.log 2>&1 \
 	  || { tail -n 30 $(2)/reference.log; exit 1; }
 	cp $(3) $(2)/in/netlist.v
+	for port in $(10); do \
+	  sed -i -E -e "/^module $(1)/,/;/{s/, *\<$$port\>//;s/\<$$port\>, *//}" \
+	    -e "s/^( *)output( .*)? $$port;/\1wire\2 $$port;/" $(2)/in/netlist.v; \
+	done
 	cp -r $(4) $(2)/in/stages
 	sed -e 's|@TOP@|$(1)|g' \
 	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS) $(6)))|" \
 	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(8)))|" \
 	    -e "s|@RESET@|$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(9))))|" \
+	    -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(11))))|" \
 	    tools/eqcheck/job.yaml.in > $(2)/job.yaml
 	cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -n 30 eqcheck.log; exit 1; }
