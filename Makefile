@@ -49,21 +49,36 @@ TOP_NETLIST := $(TOP_SYNTH)/dms_top.v
 
 all: synth-partition synth-top
 
+# Content stamps. A step reruns when the content of its inputs changes, not their dates:
+# the stamp holds their checksums and is rewritten only when one of them differs.
+# $(call stamp,STAMP,FILES)
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all synth-partition synth-top equivalence-partition early early-partition early-top \
+.PHONY: all synth-partition synth-top equivalence-partition equivalence-placed early early-partition early-top \
         signoff-design check
 
 # Synthesis
 synth-partition: $(PARTITION_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(PARTITION_NETLIST): $(PARTITION_RTL) constraints/dms_partition.sdc tools/synth.tcl
+$(eval $(call stamp,$(BUILD)/dms_partition/synth.inputs,$(PARTITION_RTL) constraints/dms_partition.sdc tools/synth.tcl tools/tools.mk))
+$(PARTITION_NETLIST): $(BUILD)/dms_partition/synth.inputs
 	$(call synthesize,dms_partition,$(PARTITION_SYNTH),constraints/dms_partition.sdc,$(PARTITION_RTL),$(PARTITION_MACRO_LIBS),)
 
 # The partition stays a black box at the top: it is hardened on its own.
-$(TOP_NETLIST): $(TOP_RTL) constraints/dms_top.sdc tools/synth.tcl
+$(eval $(call stamp,$(BUILD)/dms_top/synth.inputs,$(TOP_RTL) constraints/dms_top.sdc tools/synth.tcl tools/tools.mk))
+$(TOP_NETLIST): $(BUILD)/dms_top/synth.inputs
 	$(call synthesize,dms_top,$(TOP_SYNTH),constraints/dms_top.sdc,$(TOP_RTL),$(TOP_MACRO_LIBS),dms_partition)
 
 # Equivalence of the partition's netlist with its RTL
@@ -72,21 +87,61 @@ equivalence-partition: $(BUILD)/dms_partition/equivalence/pass
 $(BUILD)/dms_partition/equivalence/pass: $(PARTITION_NETLIST)
 	$(call prove,dms_partition,$(@D),$(PARTITION_NETLIST),$(PARTITION_SYNTH)/stages,$(PARTITION_RTL),$(PARTITION_MACRO_LIBS),,clk,rst_n=0)
 
-# Constraints against the specification's limits, on the placed DEF where the layout has one
-PARTITION_EARLY ?= $(PARTITION_NETLIST)
+# Equivalence of the placed partition, scan flops and buffers in, with its RTL.
+# Scan is compared in functional mode, with scan_en held low.
+PLACED_NETLIST := $(BUILD)/dms_partition/place/dms_partition.v
+ALL_SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(subst LVT_SS,$(vt)_SS,$(filter %LVT_SS_nldm_211120.lib.gz %LVT_SS_nldm_220122.lib.gz %LVT_SS_nldm_220123.lib,$(SLOW_LIBS))))
+
+equivalence-placed: $(BUILD)/dms_partition/equivalence_placed/pass
+
+$(BUILD)/dms_partition/equivalence_placed/pass: $(BUILD)/dms_partition/place/dms_partition.odb
+	$(call prove,dms_partition,$(@D),$(PLACED_NETLIST),$(PARTITION_SYNTH)/stages,$(PARTITION_RTL),$(filter-out $(SLOW_LIBS),$(ALL_SLOW_LIBS)) $(PARTITION_MACRO_LIBS),,clk,rst_n=0,scan_out,scan_en=0)
+
+# Constraints against the specification's limits: the partition on its placed DEF,
+# the top on its synthesized netlist
+PARTITION_EARLY ?= $(BUILD)/dms_partition/place/dms_partition.def
 TOP_EARLY ?= $(TOP_NETLIST)
 
 early: early-partition early-top
 
-early-partition: $(PARTITION_EARLY)
+early-partition: $(BUILD)/dms_partition/place/dms_partition.odb
 	signoff run signoff/dms_partition.toml -j 4 --early $(PARTITION_EARLY)
 
-early-top: $(TOP_EARLY)
+early-top: $(TOP_NETLIST)
 	signoff run signoff/dms_top.toml -j 4 --early $(TOP_EARLY)
 
-# Sources and testbench against the sign-off configurations
+# Sources, testbench and mutants against the sign-off configurations
 signoff-design:
-	signoff run signoff/dms_partition.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/dms_partition.design
-	signoff run signoff/dms_top.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/dms_top.design
+	signoff run signoff/dms_partition.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/dms_partition.design
+	signoff run signoff/dms_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/dms_top.design
 
-check: signoff-design early equivalence-partition
+# Reference model self-checks and the unit benches of both levels
+model-check:
+	python3 model/dms_model.py check
+
+unit:
+	mkdir -p $(BUILD)/unit/partition $(BUILD)/unit/top
+	$(MAKE) -C tests/unit/partition all BUILD=$(CURDIR)/$(BUILD)/unit/partition
+	BUILD_DIR=$(BUILD)/unit/top tests/unit/top/run.sh
+
+# The partition's flow through global and detailed placement
+flow-partition: $(BUILD)/dms_partition/place/dms_partition.odb
+
+# Small copies of the layout pictures for runs/
+pictures: images
+	convert $(BUILD)/dms_partition/dms_partition.png -resize 800x -colors 32 -strip runs/dms_partition_placed.png
+	convert $(BUILD)/dms_top/dms_top.png -resize 900x -colors 32 -strip runs/dms_top_placed.png
+
+.PHONY: model-check unit flow-partition pictures
+
+# What CI runs on every landing. Each step prints its own verdict, and the last line counts them.
+CHECK_STEPS := model-check unit signoff-design flow-partition equivalence-placed early check-floorplan-dms_partition
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -37,6 +37,9 @@ if {$mode eq "shift"} {
 } else {
   # Functional mode: test_mode is tied low, so the reset synchronizers drive their domains.
   set_case_analysis 0 [get_ports test_mode]
+  # scan_en is held low in functional mode, so every flip-flop loads its functional input
+  # and the scan inputs drive nothing. The scan paths are timed in shift.
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads

@@ -1,0 +1,6 @@
+# Partition repair settings
+
+set ::repair_slew_margin 20
+set ::repair_cap_margin 20
+set ::setup_margin 0
+set ::repair_max_utilization 80

@@ -1,0 +1,74 @@
+# Partition settings
+
+set ::top_module dms_partition
+set ::netlist_file [flow_setting FLOW_NETLIST [file join $::flow_root build dms_partition synth dms_partition.v]]
+set ::sdc_file [flow_setting FLOW_SDC [file join $::flow_root constraints dms_partition.sdc]]
+
+# Libraries
+set ::cell_flavours {L R SL}
+set ::macro_masters {fakeram_256x64 fakeram7_256x32}
+set ::extra_lefs {}
+set ::extra_libs {}
+
+# The platform's list without its bar on scan flops and clock gates. DFFHQx4
+# has no scan twin, so it stays barred.
+set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL*}
+set ::tap_cell TAPCELL_ASAP7_75t_L
+
+# Outline: 3056 sites wide and 324 rows high, of which 322 hold cells
+set ::die_width 165.024
+set ::die_height 87.48
+set ::site asap7sc7p5t
+set ::row_height 0.27
+
+# Macro keep-out on every side, and the pitch of macro origins, which is
+# common to the site (0.054) and the M5 tracks (0.048)
+set ::macro_halo 1.08
+set ::macro_step 0.432
+
+# SRAM row along the north edge, west to east: each entry is the instance,
+# its orientation and the space before it. Pairs face each other (MY, then
+# R0) across a pin channel and stand back to back with only their halos
+# between them. The output buffer faces the west edge, where the result hop
+# register sits.
+set ::pin_channel 10.368
+set ::sram_row [list \
+  [list *u_output_buffer* R0 $::pin_channel] \
+  [list *u_skip_buffer_1* MY [expr {2 * $::macro_halo}]] \
+  [list *u_skip_buffer_2* R0 $::pin_channel] \
+  [list *u_activation_buffer_0* MY [expr {2 * $::macro_halo}]] \
+  [list *u_activation_buffer_1* R0 $::pin_channel] \
+  [list *u_input_buffer_0* MY [expr {2 * $::macro_halo}]] \
+  [list *u_input_buffer_1* R0 $::pin_channel] \
+]
+
+# Pins: spine buses, reset, number, clock and scan on the south edge, the
+# result chain in at the east edge and out at the west edge
+set ::pin_rules {
+  {chain_in_* east M4}
+  {chain_out_* west M4}
+  {* bottom M5}
+}
+
+# Supply straps on M5, which are also the partition's supply pins
+set ::strap_width 0.12
+set ::strap_spacing 0.072
+set ::strap_pitch 5.4
+set ::strap_offset 0.3
+set ::layer_resistance {}
+
+# Routing
+set ::signal_layers M2-M5
+set ::clock_layers M4-M5
+
+# Placement, and the band that the placed utilization (cells and macros over
+# the core) must keep to
+set ::place_density 0.65
+set ::utilization_range {0.40 0.65}
+
+# Scan
+set ::scan_chains 4
+set ::sync_first_stage *stage_1*
+
+# Picture
+set ::image_density_map 0

@@ -1,0 +1,74 @@
+# Top settings
+
+set ::top_module dms_top
+set ::netlist_file [flow_setting FLOW_NETLIST [file join $::flow_root build dms_top synth dms_top.v]]
+set ::sdc_file [flow_setting FLOW_SDC [file join $::flow_root constraints dms_top.sdc]]
+
+# Libraries, with the partition's abstract from its own layout
+set ::cell_flavours {L R SL}
+set ::macro_masters {fakeram7_256x256}
+set ::partition_views [flow_setting FLOW_PARTITION_VIEWS [file join $::flow_root build dms_partition views]]
+set ::extra_lefs [list [file join $::partition_views dms_partition.lef]]
+set ::extra_libs [list [file join $::partition_views dms_partition_$::corner.lib]]
+
+set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL*}
+set ::tap_cell TAPCELL_ASAP7_75t_L
+
+# Outline: the west block, a channel, then four partition pairs with
+# channels between them. The spine height puts the north row's origin on the
+# M4 tracks, as the south row's already is.
+set ::site asap7sc7p5t
+set ::row_height 0.27
+set ::west_block_width 110.16
+set ::channel_width 9.936
+set ::spine_height 27.0
+set ::partition_width 165.024
+set ::partition_height 87.48
+set ::die_width [expr {$::west_block_width + 4 * ($::channel_width + $::partition_width)}]
+set ::die_height [expr {2 * $::partition_height + $::spine_height}]
+
+set ::macro_halo 1.08
+set ::macro_step 0.432
+
+# Weight banks: two mirrored pairs with their pin sides facing the bank
+# channel, banks 0 and 1 north of the spine and 2 and 3 south of it
+set ::bank_orientations {
+  {*u_weight_bank_0* MY}
+  {*u_weight_bank_1* R0}
+  {*u_weight_bank_2* R180}
+  {*u_weight_bank_3* MX}
+}
+
+# Every port on the west edge
+set ::pin_rules {
+  {* west M4}
+}
+
+# Supply: rails, M5 and M6 for the top's own cells and the partitions' M5
+# straps, M7, then the M8 and M9 mesh under the 40 um bump array
+set ::strap_width 0.12
+set ::strap_spacing 0.072
+set ::strap_pitch 5.4
+set ::strap_offset 0.3
+set ::bump_pitch 40.0
+
+# The platform gives M8 and M9 no resistance, which any drop analysis of the
+# mesh needs. These are the extraction rules' values.
+set ::layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Routing
+set ::signal_layers M2-M7
+set ::clock_layers M4-M7
+
+# Placement, and the band that the placed utilization (cells and macros over
+# the core) must keep to
+set ::place_density 0.65
+set ::utilization_range {0.60 0.90}
+
+# Scan
+set ::scan_chains 11
+set ::sync_first_stage *stage_1*
+
+# Picture: the top's cells are too small to see at its size, so it shows
+# their density
+set ::image_density_map 1

@@ -1,0 +1,266 @@
+# Settings, loading and saving shared by every stage
+
+proc flow_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set ::flow_root [file normalize [flow_setting FLOW_ROOT [pwd]]]
+set ::flow_design [flow_setting FLOW_DESIGN dms_partition]
+set ::flow_build [file join $::flow_root [flow_setting FLOW_BUILD [file join build $::flow_design]]]
+set ::platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+
+# Library corner: slow for every stage, typical and fast for timing views
+set ::corner [flow_setting FLOW_CORNER slow]
+set ::corner_code [dict get {slow SS typical TT fast FF} $::corner]
+
+proc design_file {name} {
+  return [file join $::flow_root flow $::flow_design $name]
+}
+
+foreach library {floorplan scan} {
+  source [file join $::flow_root flow lib $library.tcl]
+}
+source [design_file setup.tcl]
+
+# Runs side by side take half the machine each
+set_thread_count [flow_setting FLOW_THREADS 8]
+
+# Hooks of the place-and-route tool
+# The make include may name a folder of scripts in that tool's own commands,
+# each sourced at the point of the flow that bears its name.
+proc flow_hook {name} {
+  set folder [flow_setting FLOW_HOOKS ""]
+  if {$folder eq ""} {
+    return
+  }
+  set file [file join $::flow_root $folder $name.tcl]
+  if {[file exists $file]} {
+    source $file
+  }
+}
+
+# Platform views
+proc read_physical_views {} {
+  set lef_dir [file join $::platform_dir lef]
+  read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+  foreach vt $::cell_flavours {
+    read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  foreach macro $::macro_masters {
+    read_lef [file join $lef_dir $macro.lef]
+  }
+  foreach lef $::extra_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_platform_views {} {
+  set lib_dir [file join $::platform_dir lib NLDM]
+  read_physical_views
+  foreach vt $::cell_flavours {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set libs [lsort [glob [file join $lib_dir asap7sc7p5t_${group}_${vt}VT_${::corner_code}_nldm_2*.lib*]]]
+      read_liberty [lindex $libs 0]
+    }
+  }
+  foreach macro $::macro_masters {
+    read_liberty [file join $lib_dir $macro.lib]
+  }
+  foreach lib $::extra_libs {
+    read_liberty $lib
+  }
+}
+
+# Timing context of every stage: constraints with their derates, wire values
+proc set_timing_context {} {
+  read_sdc $::sdc_file
+  source [file join $::platform_dir setRC.tcl]
+  foreach {layer_name resistance} $::layer_resistance {
+    set_layer_rc -layer $layer_name -resistance $resistance
+  }
+  source [design_file clock.tcl]
+  flow_hook timing
+
+  set_dont_use $::dont_use_cells
+}
+
+proc stage_dir {stage} {
+  return [file join $::flow_build $stage]
+}
+
+proc stage_db {stage} {
+  return [file join [stage_dir $stage] $::flow_design.odb]
+}
+
+proc load_stage {stage} {
+  read_platform_views
+  read_db [stage_db $stage]
+  set_timing_context
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {stage} {
+  set folder [stage_dir $stage]
+  file mkdir $folder
+  write_db [file join $folder $::flow_design.odb]
+  write_def [file join $folder $::flow_design.def]
+  write_verilog [file join $folder $::flow_design.v]
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[block] getDbUnitsPerMicron])}]
+}
+
+# Instances whose master matches a pattern
+proc insts_of_master {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc macro_insts {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The one macro whose name matches a pattern
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [macro_insts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro pattern $pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+# Reports
+proc write_report {file commands} {
+  file mkdir [file dirname $file]
+  close [open $file w]
+  foreach command $commands {
+    tee -append -file $file $command
+  }
+}
+
+proc report_stage_timing {stage tag} {
+  write_report [file join [stage_dir $stage] timing_$tag.rpt] {
+    {report_worst_slack -max -digits 1}
+    {report_tns -digits 1}
+    {report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  }
+}
+
+proc report_stage_area {stage} {
+  write_report [file join [stage_dir $stage] area.rpt] {
+    report_design_area
+    report_cell_usage
+    report_vt_share
+  }
+}
+
+# Share of SLVT cells among the logic cells, which the specification bounds
+proc report_vt_share {} {
+  set total 0
+  set slvt 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr total
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "SLVT cells: %d of %d, %.1f%%" $slvt $total [expr {100.0 * $slvt / max($total, 1)}]]
+}
+
+# Stage checks
+# A stage stops with an error where the design is not fit to go on.
+
+# Every endpoint constrained, every register clocked, no combinational loop
+proc check_constraints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks]} {
+    error "the constraints leave the design incompletely timed, see the list above"
+  }
+}
+
+# Macros placed inside the core, on the manufacturing grid, overlapping nothing
+proc check_macros {} {
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [[block] getCoreArea]
+  set boxes {}
+  foreach inst [macro_insts] {
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      error "macro $name is not placed"
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    set origin [$inst getOrigin]
+    if {[lindex $origin 0] % $grid != 0 || [lindex $origin 1] % $grid != 0} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        error "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+}
+
+# Every supply pin of every instance on a supply net
+proc check_supplies {} {
+  set open 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        if {$open < 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not on a supply net"
+  }
+}

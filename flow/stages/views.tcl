@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] .. lib common.tcl]
+
+# Views count no driver at the pins: the driving cell would be added into every arc
+set ::env(SDC_NO_DRIVERS) 1
+load_stage place
+estimate_parasitics -placement
+
+set folder [file join $::flow_build views]
+file mkdir $folder
+write_timing_model -library_name ${::flow_design}_$::corner \
+  [file join $folder ${::flow_design}_$::corner.lib]
+if {$::corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $folder $::flow_design.lef]
+}
