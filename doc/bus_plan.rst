@@ -1,0 +1,204 @@
+Bus plan
+========
+
+The spine is the 27 um band between the two rows of partitions (y 87.48 to 114.48 um), running from the west block to the east edge. It carries every signal between the top's logic and the partitions except the result chains, which run through the partitions themselves. Every bus flows one way. The weight, tile and command buses, the partitions' reset and the clock flow east from the west block, and the result chains flow west. Every point along the spine carries one copy of each eastbound bus.
+
+The positions and lengths below are the plan's, measured on the floorplan in :doc:`spec`. The layout has to confirm the widths, the repeater spacing and the delays.
+
+Buses
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - wires
+     - direction
+     - source
+     - stations
+     - destination
+   * - weight
+     - 131 (``weight_data[127:0]``, ``weight_valid``, ``weight_kind[1:0]``)
+     - east
+     - sequencer output register
+     - S0, then S1 or a local station
+     - input registers of all eight partitions
+   * - tile
+     - 68 (``tile_data[63:0]``, ``tile_valid``, ``tile_target[2:0]``)
+     - east
+     - dispatcher output register
+     - S0, then S1 or a local station
+     - input registers of all eight partitions
+   * - command
+     - 8 (``command_valid``, ``command_code[3:0]``, ``command_target[2:0]``)
+     - east
+     - command output register, shared by the dispatcher, sequencer and merge
+     - S0, then S1 or a local station
+     - input registers of all eight partitions
+   * - reset
+     - 1 (the partitions' ``rst_n``)
+     - east
+     - the top's reset output register, fed by the core reset synchronizer
+     - S0, then S1 or a local station
+     - input registers of all eight partitions
+   * - result chains
+     - 2 x 65 (``chain_*_valid``, ``chain_*_data[63:0]``)
+     - west
+     - the hop register of the partition that inserts the word
+     - the hop register of every partition to its west in that row
+     - merge input register
+   * - clock
+     - 1 (``clk``)
+     - east
+     - the ``clk`` port
+     - clock buffers, no registers
+     - every station and each partition's ``clk`` pin
+
+The four eastbound register buses share every station, so each of them takes four edges from the top's output register to the partition's input register, in all eight partitions (``SPINE_STAGES`` = 2). This keeps the weight broadcast in lockstep, keeps a tile start command ahead of the beats that follow it, and takes all eight partitions out of reset in the same cycle.
+
+Stations
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - station
+     - x (um)
+     - loads from
+     - drives
+   * - 1
+     - output registers
+     - about 65, where the banks' pin channel opens onto the spine
+     - bank read data, dispatcher, merge, reset synchronizer
+     - S0
+   * - 2
+     - S0
+     - about 117, beside the channel west of pair 0
+     - output registers
+     - the trunk to S1
+   * - 3
+     - local station of pair 0
+     - about 200, under pair 0's pin group
+     - the trunk as it passes
+     - pins of ``u_partition_0`` and ``u_partition_1``
+   * - 3
+     - local station of pair 1
+     - about 375, under pair 1's pin group
+     - the trunk as it passes
+     - pins of ``u_partition_2`` and ``u_partition_3``
+   * - 3
+     - S1
+     - about 640, in the spine at the channel between pairs 2 and 3
+     - the end of the trunk
+     - pins of ``u_partition_4`` to ``u_partition_7``
+   * - 4
+     - partition input registers
+     - beside each partition's pin group, at its middle
+     - the station of its pair
+     - the partition's logic
+
+A partition's spine-edge pins form one group about 23 um wide at the middle of its spine edge, one pin on every second M5 track. The south row stands in MX, which does not move pins in x, so every north pin stands directly above its south twin. A station register therefore drives both partitions of a pair through one vertical M5 wire across the spine, tapped at the register.
+
+.. list-table:: Register-to-register spans of the eastbound buses
+   :header-rows: 1
+
+   * - span
+     - length (um)
+     - wire delay (ps)
+     - budget
+   * - output registers to S0
+     - about 50
+     - about 40
+     - one core cycle
+   * - S0 to S1, with the local stations tapped at about 83 and 258 from S0
+     - about 523
+     - about 420
+     - one core cycle
+   * - local station to its pins
+     - about 25
+     - about 20
+     - 500 ps input delay at the pins
+   * - S1 to pair 2's pins
+     - about 90
+     - about 70
+     - 500 ps input delay at the pins
+   * - S1 to pair 3's pins
+     - about 90
+     - about 70
+     - 500 ps input delay at the pins
+
+The wire delays are estimates at about 0.8 ps/um with repeaters. With about 80 ps of clock-to-output at the slow corner, the trunk reaches S1 after about 500 ps of the 889 ps cycle. The placed top (run r04) meets the trunk with 255 ps to spare on its worst bit, so the third station that the spare cycle allows is not needed. That figure rests on placement estimates and is confirmed only with extracted parasitics after routing.
+
+Layers and widths
+-----------------
+
+The trunk of every eastbound bus runs on M4 inside the spine. At each pin group the spread from the station registers to the pins runs on M6 over the partition's spine-side edge, which the partition leaves free because it routes only up to M5, and drops onto the M5 pins. The top's M6 power straps keep out of these bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - trunk
+     - to the pins
+     - planned band width
+   * - weight
+     - M4 in the spine
+     - M5 across the spine, M6 over the spine-side edges
+     - 12.6 um (131 wires)
+   * - tile
+     - M4 in the spine
+     - M5 across the spine, M6 over the spine-side edges
+     - 6.5 um (68 wires)
+   * - command
+     - M4 in the spine
+     - M5 across the spine, M6 over the spine-side edges
+     - 0.8 um (8 wires)
+   * - reset
+     - M4 in the spine
+     - M5 across the spine
+     - 0.1 um (1 wire)
+   * - result chains
+     - M4, straight across each channel
+     - M4 pins on the partitions' east and west edges
+     - 6.2 um of each partition edge (65 wires)
+   * - clock
+     - M6 along the middle of the spine
+     - M5 to each partition's ``clk`` pin
+     - set by the clock tree's wiring rule
+
+The band widths count one wire on every second M4 track (0.096 um a wire), which keeps neighbouring bits of a bus that switch on the same edge one track apart. The four eastbound buses take 208 wires and about 20 um, or 416 of the spine's 562 M4 tracks. The remaining 7 um is left for the stations' own connections, the scan wires that run to the east end (``scan_in`` of chains 0 to 7 and ``scan_en``), and the ties for ``partition_id``. If the layout needs more room in the spine, the trunk can close up to one wire per track.
+
+Repeaters
+---------
+
+We plan a repeater about every 100 um on the M4 trunk and about every 150 um on M6. The figures come from the platform's wire values and a BUFx4_ASAP7_75t_L at the slow corner. M4 has about 20 ohm and 0.19 fF per um. The buffer drives like about 1.3 kohm, with about 26 ps of its own delay and 0.53 fF of input load. The spacing that gives the least delay per length is the square root of 2 x (26 ps + 1.3 kohm x 0.53 fF) / (20 ohm/um x 0.19 fF/um), about 118 um, where the wire costs about 0.7 ps per um. The curve is flat there, so 100 um costs almost nothing in delay and keeps transitions near 60 ps. We use 0.8 ps per um for the estimates above. M6 has about 12 ohm per um, which moves the best spacing to about 160 um.
+
+On the S0 to S1 trunk the repeaters fall at about the local stations' taps and halfway between them, three per wire. S1's output to pair 3 takes two. The weight, tile, command and reset buses need about 1,000 repeaters in all, which are counted in the top's cell estimate.
+
+Result chains
+-------------
+
+Each row's chain has one register per partition, the hop register at the west edge. A word enters the chain through the partition's insert multiplexer, which replaces the word from the east, and crosses to the next partition's east edge in the next cycle. The chain pins are on M4 on the partitions' short edges, about 24 um from the spine edge, and each output sits on the same track as the matching input. Every crossing of a 9.936 um channel is therefore a straight M4 wire with no repeater. The wire across the partition from the east pins to the hop register, about 165 um, belongs to the partition and takes one or two repeaters.
+
+The east chain inputs of ``u_partition_6`` and ``u_partition_7`` are tied to 0. They lie on the strip's east edge in the present floorplan, and the margin that their tie cells need before routing is still to be made. Between pair 0 and the west block, the merge input registers stand in the channel where the chains leave pair 0, so that the last hop is as short as the others. From there the words go to the merge FIFOs in the west block.
+
+Clock
+-----
+
+``clk`` enters on the west edge and runs east along the middle of the spine on M6. The tree builder places its buffers along the trunk and taps it for every station and for each partition's ``clk`` pin, which sits in the middle of the partition's pin group. The tree is balanced to the eight ``clk`` pins, whose partitions have identical inner trees, and to the spine's station registers. The partition budgets count from the mean clock arrival, so skew between a station and the partition that it feeds eats into the 500 ps budget and into hold. ``reg_clk`` stays in the west block.
+
+Segmentation and single-driver wiring
+-------------------------------------
+
+The spine is a segmented track in the sense of the lecture notes *Digital Design: FPGAs*, sections "Segmentation Architecture" and "Segmentation Design". Each station cuts every bus into register-to-register segments. Shorter segments would close timing more easily but cost a cycle of latency and a bank of registers for every cut, and longer ones save registers but grow the wire delay. We use two cuts (S0 and S1) and place S1 in the middle of the pairs that it feeds, so that its two branches are equal (about 90 um each), much as step 3 of that document's "General Design Procedure" places a switch where the segment lengths it leaves are most balanced. The trunk from S0 to S1 is then the long segment, about 523 um, which closes with repeaters. The local stations of pairs 0 and 1 load from the trunk as it passes without cutting it, which is why the spine carries only one copy of each bus.
+
+Every wire in the plan has exactly one driver, at its upstream end. There is no tristate or bidirectional wire anywhere on the spine or the chains. This follows the course notes *FPGA Interconnect* (CEG5010 Reconfigurable Computing, The Chinese University of Hong Kong), part "Directional and Single-Driver Wires in FPGA Interconnect", slides "Tristate vs. Single-driver Wiring" and the summary that follows them, which report lower wire capacitance and no delay growth from fanout for single-driver wiring. The result chain shows the same choice. Each partition puts its word onto the chain through the multiplexer in front of its own hop register, which is the one driver of the next hop, instead of adding a second driver to a shared wire. The wires are also directional. The eastbound buses and the westbound chains never share a track, because the chains run through the partitions and across the channels while the eastbound buses keep to the spine.
+
+To be confirmed by the layout
+-----------------------------
+
+- The band widths and track use along the spine, from global routing of the top with the stations placed, with the M4 use and overflow read along its length.
+- The repeater spacing and the delays of the spans above, from timing with extracted parasitics.
+- The clock skew between each station and the partitions that it feeds, against the partitions' 500 ps input budget and hold.
+- The merge input registers' position in the channel west of pair 0, and the chain pins' tracks at every crossing.

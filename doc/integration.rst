@@ -1,0 +1,117 @@
+Integration notes
+=================
+
+shaoyang-dms is delivered as one hard block, ``dms_top``, of 810.0 x 201.96 um with its long axis east-west. It is meant to sit between the ISP's raw front end to the north and its RGB back end to the south. Inside it are the top's own logic and weight banks at the west end and eight instances of the hardened partition ``dms_partition``. Every signal pin is on the west edge. The block runs on one supply and two clocks, and it needs only its program and the run bit before it takes tiles.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the whole strip, with the eight partition instances merged in
+   * - LEF
+     - the abstract of ``dms_top``: outline, signal pins on the west edge, supply pins on the M9 straps, and obstructions on every layer that the block uses
+   * - Liberty
+     - timing of ``dms_top`` at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), in functional mode
+   * - netlist
+     - Verilog of ``dms_top`` and ``dms_partition`` as routed
+   * - SPEF
+     - parasitics of ``dms_top`` and of ``dms_partition``, for flat timing across both levels
+   * - SDC
+     - the constraints of ``dms_top`` for functional mode and scan shift
+   * - partition abstract
+     - LEF and Liberty of ``dms_partition`` with the pin budgets of :doc:`spec`, for timing the strip by level
+
+The spine buses, their stations and layers are described in :doc:`bus_plan`. The Makefile builds every view from a clean checkout. The SRAMs have one timing view for every corner, so the Liberty arcs through them are estimates.
+
+Pins and edges
+--------------
+
+All signal pins are on the west edge. The north, south and east edges carry none. The plan puts the tile stream on the northern part of the west edge and the output stream on the southern part, following the front end and the back end, with the clocks, resets, register port and test pins between them near the spine. The LEF gives each pin's layer and position.
+
+Every port is launched and sampled on the rising edge of its clock. The tile stream, the output stream and scan chains 0 to 9 belong to ``clk``, and the register port and scan chain 10 to ``reg_clk``. The two resets are asynchronous, and ``test_mode`` is static.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 889 ps (1.125 GHz) and ``reg_clk`` at 5 ns (200 MHz), with no phase relation between them. In scan shift both run at 4 ns. Neither is divided inside the block, and no port belongs to a divided clock.
+
+``rst_n`` and ``reg_rst_n`` are active low and may change at any time. Each must stay low for at least its minimum length from "Resets" in :doc:`interface`, with its clock running throughout. Either may be used alone. At power-up both resets must be held until both clocks run, because no output is defined before a reset has acted once. The front end should keep ``raw_valid`` at 0 and the host should keep ``reg_req`` at 0 until then. What each reset clears is listed in "Resets" in :doc:`interface`. The weight banks survive a core reset, so the program need not be loaded again afterwards, but the run bit is cleared and must be set again.
+
+In functional use ``test_mode`` and ``scan_en`` must be tied or driven to 0.
+
+Power connection
+----------------
+
+The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The chip's drop on the way to the feed points is outside that figure.
+
+At the typical corner the plan's estimate is 334 to 434 mW for the strip, about 0.5 to 0.6 A at 0.7 V, of which 184 mW is in the SRAMs. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
+
+What the ports need
+-------------------
+
+The chip's logic around the block must meet the budgets in "Port budgets" in :doc:`spec`. They assume that every input is driven no more weakly than a BUFx4_ASAP7_75t_L and that every output sees at most 4 fF, so the chip should register or buffer the ports close to the west edge.
+
+On the tile stream the source must follow the valid/ready rules in :doc:`interface`. It must mark frames correctly, with ``raw_first`` on a frame's first beat and ``raw_last`` on its last, and every frame must be a whole number of 256-beat tiles. A broken frame is not fatal. The engine discards the incomplete tile and waits for the next ``raw_first`` (see "Frame recovery" in :doc:`interface`).
+
+The front end must tolerate long back pressure. In steady state the engine takes the 2,048 beats of a batch as fast as they come, at most one per cycle, and then holds ``raw_ready`` at 0 for up to about 60,000 cycles (about 53 us) until an input buffer is free again. The average input rate is one batch in about 61,630 cycles.
+
+The output stream delivers 1,024 beats per batch of eight tiles. The sink can hold ``rgb_ready`` at 0 for a long time without harm. Only once the next batch reaches its head layer, about 60,000 cycles after it starts, does the engine wait for the previous batch to drain.
+
+The host must keep to the register port's four-phase handshake in :doc:`interface`. The port never waits on the engine, so an access that finds the engine busy still completes.
+
+Loading the program and starting
+--------------------------------
+
+The host loads the four weight banks word by word and then sets the run bit. A typical start from power-up goes as follows:
+
+1. Start both clocks, hold ``rst_n`` low for at least 16 ``clk`` cycles and ``reg_rst_n`` low for at least 4 ``reg_clk`` cycles, and release them.
+2. Read ``IDENT`` (0x00), which returns 0x444D5301.
+3. For each word of the program, write its eight 32-bit parts to ``BANK_DATA0`` to ``BANK_DATA7`` (0x08 to 0x0F, bits 31:0 first) and then write the word's address to ``BANK_WRITE`` (0x04).
+4. If wanted, read words back by writing an address to ``BANK_READ`` (0x05) and reading ``BANK_DATA0`` to ``BANK_DATA7``.
+5. Read ``STATUS`` (0x02) and check that the error bit (bit 1) is 0.
+6. Write 1 to ``CONTROL`` (0x01). The engine now takes tiles, and ``STATUS`` bits 31:16 count the batches completed.
+
+The stock program fills words 0 to 941 (weights, then scales) and descriptors 1008 to 1018, 953 words or 8,577 writes. At 200 MHz that takes about 0.2 ms, depending on how quickly the host turns each handshake round. The error bit can only be set in step 3 or 4 if a batch was running, which cannot happen before the run bit has been set.
+
+As an example, the descriptor of enc1a goes into word 1008 as follows. The layer reads the input buffer with 4 channels on a 16 x 16 grid, writes one group of 8 channels to activation buffer A with a 3 x 3 kernel over the whole grid, and takes its weights from beat 0 and its scales from beat 1862.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write to
+     - index
+     - data
+     - fields
+   * - ``BANK_DATA0``
+     - 0x08
+     - 0x08900020
+     - source and destination 0, source channels 4, output groups 1, 3 x 3 kernel, grid 4, window start 0
+   * - ``BANK_DATA1``
+     - 0x09
+     - 0x10 + 32 x shift
+     - window size 16, and the layer's rounding shift in bits 9:5
+   * - ``BANK_DATA2``, ``BANK_DATA3``
+     - 0x0A, 0x0B
+     - 0
+     -
+   * - ``BANK_DATA4``
+     - 0x0C
+     - 0x003A3000
+     - weight beat 0, scale beat 1862, last-layer bit 0
+   * - ``BANK_DATA5`` to ``BANK_DATA7``
+     - 0x0D to 0x0F
+     - 0
+     -
+   * - ``BANK_WRITE``
+     - 0x04
+     - 0x3F0
+     - word 1008
+
+The shift comes with the trained weights, so it is not fixed here. The head layer's descriptor in word 1018 is the only one with the last-layer bit (bit 22 of ``BANK_DATA4``).
+
+To change the program later, write 0 to ``CONTROL``, poll ``STATUS`` until busy (bit 0) is 0, load the new words and write 1 to ``CONTROL`` again. The batch in flight finishes with the old program. Tiles that arrive in the meantime are loaded until both input buffers hold a waiting batch, and then ``raw_ready`` stays at 0 until the run bit is set again.
