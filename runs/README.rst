@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Timing is at the slow corner (SS, 0.63 V, 100 C) with the project's constraints: 5% derates early and late, 25 ps of setup uncertainty, ideal clocks until the clock tree exists, and wire estimates from the platform's extraction rules. Hold, overflow and DRC stay empty until the stages that give them have run. Area is the placed cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - dms_partition
+     - synthesis, LANE_COLUMNS 3 and 2
+     - +15 (estimate)
+     - 0
+     -
+     -
+     -
+     -
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - dms_partition
+     - detailed placement
+     - +9.2
+     - 0
+     -
+     -
+     -
+     - 7,818 (54.5%)
+     - :doc:`r02_partition_placed`
+   * - r03
+     - dms_top
+     - detailed placement
+     - -261.8
+     - -2,077
+     -
+     -
+     -
+     - 130,401 (80%)
+     - :doc:`r03_top_scan_ports`
+   * - r04
+     - dms_top
+     - detailed placement
+     - +11.1
+     - 0
+     -
+     -
+     -
+     - 130,401 (80%)
+     - :doc:`r03_top_scan_ports`
+
+The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` records.
+
+The pictures ``dms_partition_placed.png`` and ``dms_top_placed.png`` are generated: ``make pictures`` draws them from the placed DEFs and reduces them for this folder.
