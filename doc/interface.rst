@@ -144,7 +144,7 @@ In both cases the complete tiles of the open batch close as the last batch of th
 Back pressure
 ~~~~~~~~~~~~~
 
-``raw_ready`` is 0 while the engine holds beats that it cannot yet pass on. That happens when a tile would start into an input buffer that is still in use. Each partition has two input buffers, and a batch loads into one of them in all eight partitions. The first batch after a core reset uses buffer 0. The next batch loads into the other one, and a buffer is free again once the batch that computes from it has finished its last layer. ``raw_ready`` is also 0 until the engine has left reset.
+``raw_ready`` is 0 while the engine holds beats that it cannot yet pass on. That happens when a tile would start into an input buffer that is still in use. Each partition has two input buffers, and a batch loads into one of them in all eight partitions. The first batch after a core reset uses buffer 0. The next batch loads into the other one, and a buffer is free again once the batch that computes from it has finished its last layer and the batch before it has been drained from the partitions. For a program that ends with a head layer the second condition already holds, because the head layer waits for that drain. ``raw_ready`` is also 0 until the engine has left reset.
 
 Output stream
 -------------

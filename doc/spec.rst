@@ -12,7 +12,7 @@ The host loads the program into the weight banks through the register port and t
 
 The dispatcher collects the tiles of a frame into batches of up to eight. Tile ``k`` of a batch goes to partition ``k``, so every batch starts at partition 0 and a short batch at the end of a frame uses the lowest partitions. A batch closes after its eighth tile or after the tile that carries ``raw_last``. For example, a frame of 11 tiles makes a batch of eight on partitions 0 to 7 and then a batch of three on partitions 0 to 2.
 
-Each partition has two input buffers. A batch loads into the same buffer number in all eight partitions, and the next batch loads into the other one. The buffer number goes out with every tile start command and with the batch start command. A buffer becomes free again once the batch computing from it has finished its last layer. While the next tile has no free buffer, the dispatcher holds ``raw_ready`` at 0.
+Each partition has two input buffers. A batch loads into the same buffer number in all eight partitions, and the next batch loads into the other one. The buffer number goes out with every tile start command and with the batch start command. A buffer becomes free again once the batch computing from it has finished its last layer and the batch before it has been drained. While the next tile has no free buffer, the dispatcher holds ``raw_ready`` at 0.
 
 The sequencer starts a batch when the run bit is set and every tile of the batch is loaded. It sends a batch start command, then runs the whole program on the weight bus. All eight partitions step through every layer in lockstep, including partitions that have no tile in a short batch. Those compute on stale buffer contents, and their results are never drained. Before a head layer the sequencer waits until the previous batch has left the output buffers.
 

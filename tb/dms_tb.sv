@@ -169,6 +169,36 @@ module dms_tb;
     bench_fail($sformatf("watchdog: +test=%s still running after %0.0f us", name, limit_us));
   end
 
+  // Back pressure. A tile may wait for its input buffer only while the batch
+  // two before it, which used the same buffer, has not finished its last
+  // layer, and that batch has finished once its first output beat is out.
+  // Tests that cut a stream with a core reset turn this off, because the
+  // batches after the reset no longer follow the case's own numbering.
+  bit wait_check = 1;
+  int wait_cycles = 0;
+  int longest_free_wait = 0;
+
+  function automatic bit buffer_held(input int batch);
+    return batch >= 2 && u_sink.expected_index <= u_source.batch_first_beat[batch - 2];
+  endfunction
+
+  always @(posedge core_sample) begin
+    if (rst_n === 1'b1 && core_judge && !u_monitor.core_acting() && raw_valid === 1'b1 && raw_ready === 1'b0) begin
+      wait_cycles++;
+      if (wait_check && !buffer_held(u_source.beat_batch[u_source.position])) begin
+        if (wait_cycles > longest_free_wait) begin
+          longest_free_wait = wait_cycles;
+        end
+        if (wait_cycles > TILE_WAIT_LIMIT) begin
+          bench_fail($sformatf("raw beat %0d of batch %0d waited %0d cycles, but its input buffer is free",
+                               u_source.position, u_source.beat_batch[u_source.position], wait_cycles));
+        end
+      end
+    end else begin
+      wait_cycles = 0;
+    end
+  end
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
@@ -193,6 +223,7 @@ module dms_tb;
 
     // Any stray beat after the last expected one fails in the sink
     repeat (200) @(posedge clk);
+    $display("longest wait of a raw beat for a free input buffer: %0d cycles", longest_free_wait);
     $display("BENCH PASS");
     $finish;
   end
@@ -402,6 +433,14 @@ module dms_tb;
     run_case("short_long_frame", 100, 0);
     run_case("single_tile", 100, 0);
     run_case("head_only", 100, 0);
+
+    // The same frames again until the batch count has passed 64
+    while (batches_since_reset <= 64) begin
+      @(posedge clk);
+      u_sink.expected_index = 0;
+      stream_case(0);
+      finish_frames("head_only again");
+    end
   endtask
 
   task automatic test_framing();
@@ -582,6 +621,7 @@ module dms_tb;
     realtime ack_time;
     int word_address;
 
+    wait_check = 0;
     power_on_reset(20, 5);
     load_case("short_program");
     u_host.load_program(case_directory("short_program"));
@@ -638,6 +678,20 @@ module dms_tb;
     u_host.write(CONTROL, 32'd1);
     u_host.expect_read(STATUS, 32'h4, 32'hFFFF_0007, "STATUS after a reset in the output");
     finish_frames("frame after a reset in the output");
+
+    // Reset while partition 1 drains the second tile of the batch, with its
+    // first words out and more in flight on the chain
+    @(posedge clk);
+    u_sink.expected_index = 0;
+    stream_case(0);
+    while (u_sink.expected_index < TILE_OUTPUT_BEATS + 24) begin
+      @(posedge clk);
+    end
+    core_reset(CORE_RESET_CYCLES, 0.3);
+    u_sink.expected_index = 0;
+    stream_case(0);
+    u_host.write(CONTROL, 32'd1);
+    finish_frames("frame after a reset in the drain of partition 1");
   endtask
 
   task automatic test_reg_reset();

@@ -25,6 +25,10 @@ package dms_tb_pkg;
   localparam int TILE_OUTPUT_BEATS = 128;
   localparam int BATCH_TILES = 8;
 
+  // Longest wait of a raw beat whose input buffer is free: the tile start
+  // command and the port's skid buffer
+  localparam int TILE_WAIT_LIMIT = 16;
+
   // Case files
   localparam int RAW_LIMIT = 16384;
   localparam int RGB_LIMIT = 8192;

@@ -33,6 +33,7 @@ module dms_tb_source
   int batch_first_beat [0:BATCH_LIMIT-1];
   int batch_tiles [0:BATCH_LIMIT-1];
   bit batch_last [0:BATCH_LIMIT-1];
+  int beat_batch [0:RAW_LIMIT-1];
   int open_tiles = 0;
   bit ends_in_frame = 0;
 
@@ -118,7 +119,9 @@ module dms_tb_source
     open_tiles = 0;
   endfunction
 
-  // A beat without raw_first outside a frame is dropped, as in the hunt
+  // A beat without raw_first outside a frame is dropped, as in the hunt.
+  // Every beat also notes the batch that its tile would join, which is the
+  // number of batches closed before it.
   function automatic void analyse();
     bit in_frame;
     int tile_beat;
@@ -136,6 +139,7 @@ module dms_tb_source
 
       if (!in_frame) begin
         if (!first) begin
+          beat_batch[i] = batch_count;
           continue;
         end
         in_frame = 1;
@@ -144,6 +148,7 @@ module dms_tb_source
         close_batch(1);
         tile_beat = 0;
       end
+      beat_batch[i] = batch_count;
 
       if (last && tile_beat != TILE_BEATS - 1) begin
         close_batch(1);
