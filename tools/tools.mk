@@ -57,6 +57,10 @@ define prove
 	touch $(2)/pass
 endef
 
+# Four-state simulation of a file list, from X and without timing checks
+# $(call four_state_simulation,FILE_LIST,TOP,INCLUDE_DIR,THREADS)
+four_state_simulation = $(POPPY) sim -f $(1) --top $(2) $(if $(3),+incdir+$(3)) -nospecify --threads $(4) --build-threads $(4)
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
