@@ -110,3 +110,24 @@ sources.VSS = [
   ["M9", 658.2, 60.0], ["M9", 658.2, 140.0], ["M9", 698.2, 20.0], ["M9", 698.2, 100.0], ["M9", 698.2, 180.0],
   ["M9", 738.2, 60.0], ["M9", 738.2, 140.0], ["M9", 778.2, 20.0], ["M9", 778.2, 100.0], ["M9", 778.2, 180.0],
 ]
+
+# Coverage: constructs that no legal input reaches
+[[coverage.exclude]]
+module = "dms_core_registers"
+text = ["default: begin"]
+reason = "the handshake state is set to IDLE by reset and then only moves between its five named codes, so the default item is never taken"
+
+[[coverage.exclude]]
+module = "dms_register_port"
+text = ["default: begin"]
+reason = "the handshake state is set to IDLE by reset and then only moves between its three named codes, so the default item is never taken"
+
+[[coverage.exclude]]
+module = "dms_sequencer"
+text = ["default: begin"]
+reason = "the control state is set to IDLE by reset and then only moves between its eleven named codes, so the default item of the control case is never taken. The bank read decode has the same text, and its empty default, which is taken while idle, is left out with it."
+
+[[coverage.exclude]]
+module = "dms_sequencer"
+text = ["if (command_grant) begin"]
+reason = "the command arbiter grants a batch start in the cycle it is asked for, ahead of tile starts and drains, so command_grant is 1 in every cycle of BATCH_START and the else arm is never taken. The if arm goes with it."

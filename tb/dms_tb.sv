@@ -20,6 +20,7 @@ module dms_tb;
   logic reg_sample = 1'b0;
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   real clock_period_ns = 0.889;
   realtime clk_rise_time = 0.0;
   realtime reg_fall_time = 0.0;
@@ -66,7 +67,7 @@ module dms_tb;
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(11'd0),
     .scan_out(scan_out)
   );
@@ -105,6 +106,7 @@ module dms_tb;
 
   dms_tb_monitor u_monitor (
     .core_sample(core_sample),
+    .test_mode(test_mode),
     .rst_n(rst_n),
     .reg_sample(reg_sample),
     .reg_rst_n(reg_rst_n),
@@ -870,6 +872,39 @@ module dms_tb;
       end
       $display("%s reset in a CONTROL write: run set %0d times, clear %0d times", kinds[kind], run_kept, run_lost);
     end
+    batches_since_reset = 0;
+
+    // Scan mode with scan_en at 0, where each pin resets its domain directly.
+    // The monitor then expects raw_ready and rgb_valid at 0 from the first
+    // edge with the pin low, and reg_ack likewise, which only a bypassed
+    // synchronizer gives. The register reset falls while reg_ack is 1.
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(posedge core_sample);
+    if (raw_ready !== 1'b1) begin
+      bench_fail("raw_ready is not 1 in the hunt before a core reset in scan mode");
+    end
+    core_reset(CORE_RESET_CYCLES, 0.0);
+    u_host.expect_read(STATUS, 32'd0, '1, "STATUS in the first access after a core reset in scan mode");
+    fork
+      u_host.access(1'b0, IDENT, 32'd0, data, completed);
+      begin
+        do begin
+          @(posedge reg_sample);
+        end while (reg_ack !== 1'b1);
+        reg_reset(REG_RESET_CYCLES);
+      end
+    join
+    u_host.expect_read(IDENT, IDENT_VALUE, '1, "IDENT in the first access after a register reset in scan mode");
+    u_host.write(CONTROL, 32'd1);
+    fork
+      core_reset(CORE_RESET_CYCLES, 0.0);
+      reg_reset(REG_RESET_CYCLES);
+    join
+    u_host.expect_read(STATUS, 32'd0, '1, "STATUS after both resets in scan mode");
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
     batches_since_reset = 0;
 
     // Then a whole short run

@@ -5,6 +5,7 @@ module dms_tb_monitor
   import dms_tb_pkg::*;
 (
   input  logic        core_sample,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        reg_sample,
   input  logic        reg_rst_n,
@@ -23,8 +24,10 @@ module dms_tb_monitor
 
   // Each reset acts from the second rising edge of its clock after the pin
   // falls until the second rising edge after it rises. These copies of the
-  // synchronizers say whether it acts at the coming edge. Every check looks
-  // at the ports just before a rising edge, where nothing moves.
+  // synchronizers say whether it acts at the coming edge. In scan mode the
+  // synchronizers are bypassed, and a reset acts at every edge at which its
+  // pin is low. Every check looks at the ports just before a rising edge,
+  // where nothing moves.
   logic core_stage_1 = 1'b1;
   logic core_stage_2 = 1'b1;
   logic reg_stage_1 = 1'b1;
@@ -50,12 +53,16 @@ module dms_tb_monitor
   end
 
   function automatic bit core_acting();
-    return !core_stage_2;
+    return (test_mode === 1'b1) ? (rst_n !== 1'b1) : !core_stage_2;
+  endfunction
+
+  function automatic bit reg_acting();
+    return (test_mode === 1'b1) ? (reg_rst_n !== 1'b1) : !reg_stage_2;
   endfunction
 
   // Core domain
   always @(posedge core_sample) begin
-    if (!core_stage_2) begin
+    if (core_acting()) begin
       if (raw_ready !== 1'b0) begin
         bench_fail("raw_ready is not 0 while the core reset acts");
       end
@@ -64,6 +71,7 @@ module dms_tb_monitor
       end
       output_pending = 0;
       core_judge = 1'b1;
+      core_reset_end_time = $realtime;
     end else if (core_judge) begin
       if ($isunknown(raw_ready) || $isunknown(rgb_valid)) begin
         bench_fail("raw_ready or rgb_valid is unknown after the core reset");
@@ -81,9 +89,6 @@ module dms_tb_monitor
         last_progress_time = $realtime;
       end
     end
-    if (core_stage_1 && !core_stage_2) begin
-      core_reset_end_time = $realtime;
-    end
     if ($realtime - last_progress_time > stall_limit_ns) begin
       bench_fail($sformatf("watchdog: no transfer on any port for %0.0f ns", stall_limit_ns));
     end
@@ -93,7 +98,7 @@ module dms_tb_monitor
 
   // Register domain
   always @(posedge reg_sample) begin
-    if (!reg_stage_2) begin
+    if (reg_acting()) begin
       if (reg_ack !== 1'b0) begin
         bench_fail("reg_ack is not 0 while the register reset acts");
       end
