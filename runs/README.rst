@@ -57,6 +57,6 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 130,401 (80%)
      - :doc:`r03_top_scan_ports`
 
-The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` records.
+The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
 The pictures ``dms_partition_placed.png`` and ``dms_top_placed.png`` are generated: ``make pictures`` draws them from the placed DEFs and reduces them for this folder.
