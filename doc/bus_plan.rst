@@ -89,7 +89,7 @@ Stations
      - pins of ``u_partition_2`` and ``u_partition_3``
    * - 3
      - S1
-     - about 640, in the spine at the channel between pairs 2 and 3
+     - about 638, in the spine at the channel between pairs 2 and 3
      - the end of the trunk
      - pins of ``u_partition_4`` to ``u_partition_7``
    * - 4
@@ -112,7 +112,7 @@ A partition's spine-edge pins form one group about 23 um wide at the middle of i
      - about 40
      - one core cycle
    * - S0 to S1, with the local stations tapped at about 83 and 258 from S0
-     - about 523
+     - about 521
      - about 420
      - one core cycle
    * - local station to its pins
@@ -128,12 +128,14 @@ A partition's spine-edge pins form one group about 23 um wide at the middle of i
      - about 70
      - 500 ps input delay at the pins
 
-The wire delays are estimates at about 0.8 ps/um with repeaters. With about 80 ps of clock-to-output at the slow corner, the trunk reaches S1 after about 500 ps of the 889 ps cycle. The placed top (run r04) meets the trunk with 255 ps to spare on its worst bit, so the third station that the spare cycle allows is not needed. That figure rests on placement estimates and is confirmed only with extracted parasitics after routing.
+The wire delays are estimates at about 0.8 ps/um with repeaters. With about 80 ps of clock-to-output at the slow corner, the trunk reaches S1 after about 500 ps of the 889 ps cycle. The placed top (run r04) met the trunk on M4 with 255 ps to spare on its worst bit. Behind the clock tree, with the trunk on M6, S0 to S1 keeps about 57 ps, so the third station that the spare cycle allows is still not needed. Both figures rest on placement estimates and are confirmed only with extracted parasitics after routing.
 
 Layers and widths
 -----------------
 
-The trunk of every eastbound bus runs on M4 inside the spine. At each pin group the spread from the station registers to the pins runs on M6 over the partition's spine-side edge, which the partition leaves free because it routes only up to M5, and drops onto the M5 pins. The top's M6 power straps keep out of these bands.
+The trunk of every eastbound bus runs on M6 inside the spine. The plan had it on M4, but between S0 and pair 0 the spine also holds the merge FIFOs, whose wiring and gated clock trees fill M2 and M4 there. With the trunk on M4 as well, the top's global routes overflowed by some hundred gcell edges along that stretch, and by about a tenth of that with the trunk on M6. M6 is also the faster layer. The router is held to these layers net by net, and the repeaters that repair adds keep the layer of the net that they cut.
+
+At each pin group the station registers drive the pins through vertical M5 wires across the spine. The router takes M6 over the partitions' spine-side edges where a spread needs it, which the partitions leave free because they route only up to M5. The top's M6 power straps run across the whole strip at a pitch of 5.4 um, those bands included, and take about an eighth of M6.
 
 .. list-table::
    :header-rows: 1
@@ -143,19 +145,19 @@ The trunk of every eastbound bus runs on M4 inside the spine. At each pin group 
      - to the pins
      - planned band width
    * - weight
-     - M4 in the spine
+     - M6 in the spine
      - M5 across the spine, M6 over the spine-side edges
-     - 12.6 um (131 wires)
+     - 8.4 um (131 wires)
    * - tile
-     - M4 in the spine
+     - M6 in the spine
      - M5 across the spine, M6 over the spine-side edges
-     - 6.5 um (68 wires)
+     - 4.4 um (68 wires)
    * - command
-     - M4 in the spine
+     - M6 in the spine
      - M5 across the spine, M6 over the spine-side edges
-     - 0.8 um (8 wires)
+     - 0.5 um (8 wires)
    * - reset
-     - M4 in the spine
+     - M6 in the spine
      - M5 across the spine
      - 0.1 um (1 wire)
    * - result chains
@@ -163,16 +165,22 @@ The trunk of every eastbound bus runs on M4 inside the spine. At each pin group 
      - M4 pins on the partitions' east and west edges
      - 6.2 um of each partition edge (65 wires)
    * - clock
-     - M6 along the middle of the spine
+     - M4 to M7 along the spine
      - M5 to each partition's ``clk`` pin
      - set by the clock tree's wiring rule
+   * - scan, chains 0 to 7
+     - M6 and M7 at twice the width and spacing
+     - M5 to each partition's scan pins
+     - about 2 um (8 wires)
 
-The band widths count one wire on every second M4 track (0.096 um a wire), which keeps neighbouring bits of a bus that switch on the same edge one track apart. The four eastbound buses take 208 wires and about 20 um, or 416 of the spine's 562 M4 tracks. The remaining 7 um is left for the stations' own connections, the scan wires that run to the east end (``scan_in`` of chains 0 to 7 and ``scan_en``), and the ties for ``partition_id``. If the layout needs more room in the spine, the trunk can close up to one wire per track.
+The band widths count one wire on every M6 track (0.064 um a wire). The four eastbound buses take 208 wires and about 13 um, or 208 of the roughly 370 M6 tracks that the power straps leave in the spine. The rest is left for the stations' own connections, the merge FIFOs, the ties for ``partition_id`` and the scan wires that run to the east end (``scan_in`` of chains 0 to 7 and ``scan_en``).
+
+The scan wires of chains 0 to 7 are held to M6 and M7 at twice the layers' width and spacing. In the functional mode the scan ports keep a budget of 400 ps, and the wire from the west edge to the scan pins of partitions 6 and 7 is about 730 um long. On the lower layers that path missed by about 70 ps after global routing, and even on wide M6 it stays a few tens of picoseconds short (see "To be confirmed by the layout").
 
 Repeaters
 ---------
 
-We plan a repeater about every 100 um on the M4 trunk and about every 150 um on M6. The figures come from the platform's wire values and a BUFx4_ASAP7_75t_L at the slow corner. M4 has about 20 ohm and 0.19 fF per um. The buffer drives like about 1.3 kohm, with about 26 ps of its own delay and 0.53 fF of input load. The spacing that gives the least delay per length is the square root of 2 x (26 ps + 1.3 kohm x 0.53 fF) / (20 ohm/um x 0.19 fF/um), about 118 um, where the wire costs about 0.7 ps per um. The curve is flat there, so 100 um costs almost nothing in delay and keeps transitions near 60 ps. We use 0.8 ps per um for the estimates above. M6 has about 12 ohm per um, which moves the best spacing to about 160 um.
+We planned a repeater about every 100 um on an M4 trunk and about every 150 um on M6, where the trunk now runs. The figures come from the platform's wire values and a BUFx4_ASAP7_75t_L at the slow corner. M4 has about 20 ohm and 0.19 fF per um. The buffer drives like about 1.3 kohm, with about 26 ps of its own delay and 0.53 fF of input load. The spacing that gives the least delay per length is the square root of 2 x (26 ps + 1.3 kohm x 0.53 fF) / (20 ohm/um x 0.19 fF/um), about 118 um, where the wire costs about 0.7 ps per um. The curve is flat there, so 100 um costs almost nothing in delay and keeps transitions near 60 ps. We use 0.8 ps per um for the estimates above. M6 has about 12 ohm per um, which moves the best spacing to about 160 um.
 
 On the S0 to S1 trunk the repeaters fall at about the local stations' taps and halfway between them, three per wire. S1's output to pair 3 takes two. The weight, tile, command and reset buses need about 1,000 repeaters in all, which are counted in the top's cell estimate.
 
@@ -181,24 +189,25 @@ Result chains
 
 Each row's chain has one register per partition, the hop register at the west edge. A word enters the chain through the partition's insert multiplexer, which replaces the word from the east, and crosses to the next partition's east edge in the next cycle. The chain pins are on M4 on the partitions' short edges, about 24 um from the spine edge, and each output sits on the same track as the matching input. Every crossing of a 9.936 um channel is therefore a straight M4 wire with no repeater. The wire across the partition from the east pins to the hop register, about 165 um, belongs to the partition and takes one or two repeaters.
 
-The east chain inputs of ``u_partition_6`` and ``u_partition_7`` are tied to 0. They lie on the strip's east edge in the present floorplan, and the margin that their tie cells need before routing is still to be made. Between pair 0 and the west block, the merge input registers stand in the channel where the chains leave pair 0, so that the last hop is as short as the others. From there the words go to the merge FIFOs in the west block.
+The east chain inputs of ``u_partition_6`` and ``u_partition_7`` are tied to 0, with a tie cell for each pin. The easternmost partitions end 2.16 um short of the strip's east edge, which leaves those tie cells a column of rows beside the pins and the router room to reach them. Between pair 0 and the west block, the merge input registers stand in the channel where the chains leave pair 0, so that the last hop is as short as the others. From there the words go to the merge FIFOs, which placement puts in the spine between S0 and the pair 0 station.
 
 Clock
 -----
 
-``clk`` enters on the west edge and runs east along the middle of the spine on M6. The tree builder places its buffers along the trunk and taps it for every station and for each partition's ``clk`` pin, which sits in the middle of the partition's pin group. The tree is balanced to the eight ``clk`` pins, whose partitions have identical inner trees, and to the spine's station registers. The partition budgets count from the mean clock arrival, so skew between a station and the partition that it feeds eats into the 500 ps budget and into hold. ``reg_clk`` stays in the west block.
+``clk`` enters on the west edge and runs east along the spine. The tree builder places its buffers along the spine, routes the levels above the leaves on M4 to M7, and taps the tree for every station and for each partition's ``clk`` pin, which sits in the middle of the partition's pin group. The tree is balanced to the partitions' inner latency, which their timing views give (about 215 ps at the slow corner from the routed partition), so at the slow corner a partition's ``clk`` pin sees its edge about 340 ps after the port and the top's registers about 570 ps after it, within 25 ps of each other once the partitions' inner trees are counted. The weight banks' clock pins hang on the register tree, each on a leaf of its own, and arrive with the registers. The partition budgets count from the mean clock arrival, so skew between a station and the partition that it feeds eats into the 500 ps budget and into hold. ``reg_clk`` stays in the west block.
 
 Segmentation and single-driver wiring
 -------------------------------------
 
-The spine is a segmented track in the sense of the lecture notes *Digital Design: FPGAs*, sections "Segmentation Architecture" and "Segmentation Design". Each station cuts every bus into register-to-register segments. Shorter segments would close timing more easily but cost a cycle of latency and a bank of registers for every cut, and longer ones save registers but grow the wire delay. We use two cuts (S0 and S1) and place S1 in the middle of the pairs that it feeds, so that its two branches are equal (about 90 um each), much as step 3 of that document's "General Design Procedure" places a switch where the segment lengths it leaves are most balanced. The trunk from S0 to S1 is then the long segment, about 523 um, which closes with repeaters. The local stations of pairs 0 and 1 load from the trunk as it passes without cutting it, which is why the spine carries only one copy of each bus.
+The spine is a segmented track in the sense of the lecture notes *Digital Design: FPGAs*, sections "Segmentation Architecture" and "Segmentation Design". Each station cuts every bus into register-to-register segments. Shorter segments would close timing more easily but cost a cycle of latency and a bank of registers for every cut, and longer ones save registers but grow the wire delay. We use two cuts (S0 and S1) and place S1 in the middle of the pairs that it feeds, so that its two branches are equal (about 90 um each), much as step 3 of that document's "General Design Procedure" places a switch where the segment lengths it leaves are most balanced. The trunk from S0 to S1 is then the long segment, about 521 um, which closes with repeaters. The local stations of pairs 0 and 1 load from the trunk as it passes without cutting it, which is why the spine carries only one copy of each bus.
 
 Every wire in the plan has exactly one driver, at its upstream end. There is no tristate or bidirectional wire anywhere on the spine or the chains. This follows the course notes *FPGA Interconnect* (CEG5010 Reconfigurable Computing, The Chinese University of Hong Kong), part "Directional and Single-Driver Wires in FPGA Interconnect", slides "Tristate vs. Single-driver Wiring" and the summary that follows them, which report lower wire capacitance and no delay growth from fanout for single-driver wiring. The result chain shows the same choice. Each partition puts its word onto the chain through the multiplexer in front of its own hop register, which is the one driver of the next hop, instead of adding a second driver to a shared wire. The wires are also directional. The eastbound buses and the westbound chains never share a track, because the chains run through the partitions and across the channels while the eastbound buses keep to the spine.
 
 To be confirmed by the layout
 -----------------------------
 
-- The band widths and track use along the spine, from global routing of the top with the stations placed, with the M4 use and overflow read along its length.
+- The track use along the spine. Global routing of the top ends with a handful of gcell edges one track over their derated capacity, most of them in the spine between S0 and the pair 0 station, where the merge FIFOs stand.
 - The repeater spacing and the delays of the spans above, from timing with extracted parasitics.
+- The scan paths in the functional mode into partitions 6 and 7 and out of partitions 0 and 1, which the two levels' 400 ps scan budgets leave no time to cross the spine.
 - The clock skew between each station and the partitions that it feeds, against the partitions' 500 ps input budget and hold.
 - The merge input registers' position in the channel west of pair 0, and the chain pins' tracks at every crossing.

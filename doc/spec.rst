@@ -316,12 +316,12 @@ The strip sits between the ISP's raw front end to the north and its RGB back end
      - origin at 0, 0
      - everything below
    * - west block
-     - 110.16 x 201.96
-     - x 0 to 110.16
+     - 108.0 x 201.96
+     - x 0 to 108.0
      - four weight banks, sequencer, dispatcher, merge, register port, reset synchronizers
    * - partition
      - 165.024 x 87.48
-     - origins at x = 120.096 + 174.96 p for pair p, south row at y = 0 in MX, north row at y = 114.48 in R0
+     - origins at x = 117.936 + 174.96 p for pair p, south row at y = 0 in MX, north row at y = 114.48 in R0
      - ``u_partition_0`` to ``u_partition_7``, even numbers in the north row
    * - spine
      - 27.0 tall, full length
@@ -331,10 +331,14 @@ The strip sits between the ISP's raw front end to the north and its RGB back end
      - 9.936 wide
      - west of each pair
      - top wiring between the west block and pair 0 and between pairs, and the merge input registers west of pair 0
+   * - east margin
+     - 2.16 wide
+     - x 807.84 to 810.0
+     - the tie cells of the chain inputs of ``u_partition_6`` and ``u_partition_7``
 
 The partition's size follows from its contents. At 0.13 um2 per standard cell, 26,000 cells take about 3,380 um2. Its seven macros take 4,213 um2 (five of 702.24 and two of 351.12). At 53% utilization, counted as (standard cells + macros) over the outline, that asks for about 14,330 um2. The outline is 165.024 x 87.48 um = 14,436 um2, which gives 52.6%. The width is 382 steps of 0.432 um, the least common multiple of the 0.054 um site and the 0.048 um M5 pitch. The height is 324 rows of 0.27 um, an even number, so that a mirrored copy starts and ends on the same rail as an unmirrored one. The outline is fixed from the synthesized area at RTL freeze, and 52.6% is the plan's estimate until then.
 
-The strip's height is two partitions and the spine, 2 x 87.48 + 27.0 = 201.96 um. Its length is the west block, four partitions and four channels, 110.16 + 4 x 165.024 + 4 x 9.936 = 810.0 um. That is 4.0:1. The spine's 27 um is what a 4:1 outline leaves between the rows, and it holds one copy of every bus (see :doc:`bus_plan`). The channels are 23 steps of 0.432 um, within the 10 um limit. The easternmost partitions end on the strip's east edge, so the chain inputs of partitions 6 and 7 lie on the outline, where the top's router cannot reach them. Before routing, the floorplan must give those pins a margin of at least 2.16 um, taken from the west block, for their tie cells. This is open.
+The strip's height is two partitions and the spine, 2 x 87.48 + 27.0 = 201.96 um. Its length is the west block, four partitions, four channels and the east margin, 108.0 + 4 x 165.024 + 4 x 9.936 + 2.16 = 810.0 um. That is 4.0:1. The spine's 27 um is what a 4:1 outline leaves between the rows, and it holds one copy of every bus (see :doc:`bus_plan`). The channels are 23 steps of 0.432 um, within the 10 um limit. The chain inputs of partitions 6 and 7 sit on those partitions' east edges, and without the margin they would lie on the strip's outline, where the top's router cannot reach them. The margin of 2.16 um keeps a column of rows beside them for their tie cells. It is 5 steps of 0.432 um and comes out of the west block, so every partition origin stays on the 0.432 um grid and the strip stays 810.0 um long.
 
 Every partition pin must land on a track of the top. The chain pins are on M4, whose horizontal tracks lie at y = 0.012 + 0.048 k, and the spine-edge pins on M5, whose vertical tracks lie at x = 0.012 + 0.048 k, in the partition and in the top alike.
 
@@ -348,7 +352,7 @@ Inside a partition the seven SRAMs stand in one row along the outer long edge, a
 
 In the west block the four banks form two mirrored pairs, one north and one south of the spine, with their 84 um pin sides facing a vertical channel that opens onto the spine. The sequencer's output registers sit in that channel beside the pins. The port logic takes the column along the west edge, with the tile stream toward the north and the output stream toward the south, following the front end and back end.
 
-Partitions route signals on M1 to M5 and the top on M1 to M7. The spine buses run on M4 in the spine and on M6 over the partitions' spine-side edges. M8 and M9 carry the top's power mesh.
+Partitions route signals on M1 to M5 and the top on M1 to M7. The spine buses run on M6 in the spine and drop onto the partitions' pins on M5 (see "Layers and widths" in :doc:`bus_plan`). M8 and M9 carry the top's power mesh.
 
 Power
 -----

@@ -7,11 +7,21 @@ FLOW_VIEWER ?= openroad
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 PARTITION_VIEWS := $(BUILD)/dms_partition/views
 
-.PHONY: place-partition place-top views-partition images check-floorplan
+# Cell views for the stream-out. The SRAMs have no layout and stay empty.
+FLOW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+FLOW_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_EMPTY_CELLS := fakeram.*
+
+.PHONY: place-partition place-top route-partition route-top final-partition final-top views-partition images check-floorplan
 
 place-partition: $(BUILD)/dms_partition/place/dms_partition.odb
+route-partition: $(BUILD)/dms_partition/route/dms_partition.odb
+final-partition: $(BUILD)/dms_partition/final/dms_partition.gds $(PARTITION_VIEWS)/dms_partition_slow.lib
 views-partition: $(PARTITION_VIEWS)/dms_partition_slow.lib
 place-top: $(BUILD)/dms_top/place/dms_top.odb
+route-top: $(BUILD)/dms_top/route/dms_top.odb
+final-top: $(BUILD)/dms_top/final/dms_top.gds
 images: $(BUILD)/dms_partition/dms_partition.png $(BUILD)/dms_top/dms_top.png
 
 # One stage of one design
@@ -27,14 +37,36 @@ $(BUILD)/$(1)/$(3)/$(1).odb: $(BUILD)/$(1)/$(3).inputs
 	@if grep -E "WARNING STA-[0-9]+\].* not found" $$(@D)/$(3).log; then rm $$@; exit 1; fi
 endef
 
-# $(call flow_design,DESIGN,NETLIST,SDC,EXTRA_INPUTS)
+# $(call flow_design,DESIGN,NETLIST,SDC,EXTRA_INPUTS,MACRO_LEFS,MACRO_GDS)
+# A design's own commands at a point of a back-end stage stand in
+# flow/DESIGN/POINT_hook.tcl, which the stage sources where it exists.
 define flow_design
 $(call flow_stage,$(1),$(2),floorplan,$(2) $(3) flow/$(1)/floorplan.tcl $(4))
 $(call flow_stage,$(1),$(2),power,$(BUILD)/$(1)/floorplan/$(1).odb flow/$(1)/power.tcl)
 $(call flow_stage,$(1),$(2),scan,$(BUILD)/$(1)/power/$(1).odb)
-$(call flow_stage,$(1),$(2),global,$(BUILD)/$(1)/scan/$(1).odb flow/$(1)/scan.tcl)
+$(call flow_stage,$(1),$(2),global,$(BUILD)/$(1)/scan/$(1).odb flow/$(1)/scan.tcl $(wildcard flow/$(1)/global_hook.tcl))
 $(call flow_stage,$(1),$(2),repair,$(BUILD)/$(1)/global/$(1).odb flow/$(1)/eco.tcl)
 $(call flow_stage,$(1),$(2),place,$(BUILD)/$(1)/repair/$(1).odb)
+$(call flow_stage,$(1),$(2),cts,$(BUILD)/$(1)/place/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/cts*_hook.tcl))
+$(call flow_stage,$(1),$(2),global_route,$(BUILD)/$(1)/cts/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/global_route_hook.tcl))
+$(call flow_stage,$(1),$(2),route,$(BUILD)/$(1)/global_route/$(1).odb $(wildcard flow/$(1)/route_hook.tcl))
+$(call flow_stage,$(1),$(2),final,$(BUILD)/$(1)/route/$(1).odb $(wildcard flow/$(1)/final_hook.tcl))
+
+# Stream-out of the final DEF by KLayout, with the cells' and macros' layouts.
+# The technology file names the LEFs relative to the DEF's folder, or the vias
+# would be lost.
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(6)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$(@D)/$(1).lyt --reference-dir $$(@D) --lef-files $(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(5)
+	GDS_ALLOW_EMPTY='$(FLOW_EMPTY_CELLS)' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/$(1).def \
+	  -rd in_files="$(FLOW_CELL_GDS) $(6)" -rd seal_file= -rd layer_map= -rd tech_file=$$(@D)/$(1).lyt \
+	  -rd out_file=$$(@D)/partial.gds -r $(FLOW_HOME)/util/def2stream.py > $$(@D)/gds.log 2>&1 \
+	  || { tail -n 30 $$(@D)/gds.log; rm -f $$(@D)/partial.gds; exit 1; }
+	@# Every cell but the SRAMs must have found its layout
+	@if grep -E "^\[ERROR\]" $$(@D)/gds.log; then rm -f $$(@D)/partial.gds; exit 1; fi
+	@# Written again with a fixed time stamp, so that the same DEF gives the same file
+	strm2gds --no-timestamps $$(@D)/partial.gds $$@
+	rm $$(@D)/partial.gds
 
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(BUILD)/$(1)/place/$(1).odb scripts/check_floorplan.tcl
@@ -47,13 +79,15 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/place/$(1).odb flow/stages/image.tcl
 	  || { tail -n 30 $(BUILD)/$(1)/image.log; exit 1; }
 endef
 
-$(eval $(call flow_design,dms_partition,$(PARTITION_NETLIST),constraints/dms_partition.sdc))
-$(eval $(call flow_design,dms_top,$(TOP_NETLIST),constraints/dms_top.sdc,$(PARTITION_VIEWS)/dms_partition_slow.lib))
+PARTITION_MACRO_LEFS := $(foreach macro,$(PARTITION_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TOP_MACRO_LEFS := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_VIEWS)/dms_partition.lef
+$(eval $(call flow_design,dms_partition,$(PARTITION_NETLIST),constraints/dms_partition.sdc,,$(PARTITION_MACRO_LEFS),))
+$(eval $(call flow_design,dms_top,$(TOP_NETLIST),constraints/dms_top.sdc,$(PARTITION_VIEWS)/dms_partition_slow.lib,$(TOP_MACRO_LEFS),$(BUILD)/dms_partition/final/dms_partition.gds))
 
-# Partition views for the top, one session a corner, so that each view
-# keeps its own corner's delays
-PARTITION_PLACED := $(BUILD)/dms_partition/place/dms_partition.odb
-$(PARTITION_VIEWS)/dms_partition_slow.lib: $(PARTITION_PLACED) flow/stages/views.tcl
+# Partition views for the top, from the final layout and its parasitics, one
+# session a corner, so that each view keeps its own corner's delays
+PARTITION_FINAL := $(BUILD)/dms_partition/final/dms_partition.odb
+$(PARTITION_VIEWS)/dms_partition_slow.lib: $(PARTITION_FINAL) flow/stages/views.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	for corner in slow typical fast; do \
 	  FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/dms_partition FLOW_DESIGN=dms_partition FLOW_CORNER=$$corner FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \

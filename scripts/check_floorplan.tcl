@@ -438,12 +438,14 @@ if {[info exists ::partition_width]} {
     dict lappend rows $y1 [list $x1 $x2]
   }
   set gaps {}
+  set margins {}
   dict for {y spans} $rows {
     set spans [lsort -real -index 0 $spans]
     lappend gaps [format %.3f [lindex $spans 0 0]]
     for {set i 1} {$i < [llength $spans]} {incr i} {
       lappend gaps [format %.3f [expr {[lindex $spans $i 0] - [lindex $spans [expr {$i - 1}] 1]}]]
     }
+    lappend margins [format %.3f [expr {$die_x2 - [lindex $spans end 1]}]]
   }
   set expected [format %.3f [expr {$::west_block_width + $::channel_width}]]
   set bad {}
@@ -452,7 +454,12 @@ if {[info exists ::partition_width]} {
       lappend bad $gap
     }
   }
-  verdict channels [expr {[llength $bad] == 0}] "row starts and channels $gaps"
+  foreach margin $margins {
+    if {$margin != [format %.3f $::east_margin]} {
+      lappend bad $margin
+    }
+  }
+  verdict channels [expr {[llength $bad] == 0}] "row starts and channels $gaps, east margins $margins"
 
   set strays {}
   set fenced 0

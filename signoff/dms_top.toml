@@ -83,51 +83,144 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement; the RTL ties the scan outputs low"
 
-# Supply fed at the bump array: a 40 um grid of points on the M9 mesh, the nets in a checkerboard.
-# In each 40 um column the VSS strap is centred 18.2 um in and the VDD strap 3.6 um east of it.
+# Supply fed at the bump array: a 40 um grid of bumps, the nets in a checkerboard. Each bump lands on the
+# M9 straps of its net under a 16 um pad, given as three points along each strap: the pad's middle and ends.
 [power]
 sources.VDD = [
-  ["M9", 21.8, 20.0], ["M9", 21.8, 100.0], ["M9", 21.8, 180.0], ["M9", 61.8, 60.0], ["M9", 61.8, 140.0],
-  ["M9", 101.8, 20.0], ["M9", 101.8, 100.0], ["M9", 101.8, 180.0], ["M9", 141.8, 60.0], ["M9", 141.8, 140.0],
-  ["M9", 181.8, 20.0], ["M9", 181.8, 100.0], ["M9", 181.8, 180.0], ["M9", 221.8, 60.0], ["M9", 221.8, 140.0],
-  ["M9", 261.8, 20.0], ["M9", 261.8, 100.0], ["M9", 261.8, 180.0], ["M9", 301.8, 60.0], ["M9", 301.8, 140.0],
-  ["M9", 341.8, 20.0], ["M9", 341.8, 100.0], ["M9", 341.8, 180.0], ["M9", 381.8, 60.0], ["M9", 381.8, 140.0],
-  ["M9", 421.8, 20.0], ["M9", 421.8, 100.0], ["M9", 421.8, 180.0], ["M9", 461.8, 60.0], ["M9", 461.8, 140.0],
-  ["M9", 501.8, 20.0], ["M9", 501.8, 100.0], ["M9", 501.8, 180.0], ["M9", 541.8, 60.0], ["M9", 541.8, 140.0],
-  ["M9", 581.8, 20.0], ["M9", 581.8, 100.0], ["M9", 581.8, 180.0], ["M9", 621.8, 60.0], ["M9", 621.8, 140.0],
-  ["M9", 661.8, 20.0], ["M9", 661.8, 100.0], ["M9", 661.8, 180.0], ["M9", 701.8, 60.0], ["M9", 701.8, 140.0],
-  ["M9", 741.8, 20.0], ["M9", 741.8, 100.0], ["M9", 741.8, 180.0], ["M9", 781.8, 60.0], ["M9", 781.8, 140.0],
+  ["M9", 16.0, 12.0], ["M9", 16.0, 20.0], ["M9", 16.0, 28.0], ["M9", 22.0, 12.0], ["M9", 22.0, 20.0], ["M9", 22.0, 28.0],
+  ["M9", 16.0, 92.0], ["M9", 16.0, 100.0], ["M9", 16.0, 108.0], ["M9", 22.0, 92.0], ["M9", 22.0, 100.0], ["M9", 22.0, 108.0],
+  ["M9", 16.0, 172.0], ["M9", 16.0, 180.0], ["M9", 16.0, 188.0], ["M9", 22.0, 172.0], ["M9", 22.0, 180.0], ["M9", 22.0, 188.0],
+  ["M9", 52.0, 52.0], ["M9", 52.0, 60.0], ["M9", 52.0, 68.0], ["M9", 58.0, 52.0], ["M9", 58.0, 60.0], ["M9", 58.0, 68.0],
+  ["M9", 64.0, 52.0], ["M9", 64.0, 60.0], ["M9", 64.0, 68.0], ["M9", 52.0, 132.0], ["M9", 52.0, 140.0], ["M9", 52.0, 148.0],
+  ["M9", 58.0, 132.0], ["M9", 58.0, 140.0], ["M9", 58.0, 148.0], ["M9", 64.0, 132.0], ["M9", 64.0, 140.0], ["M9", 64.0, 148.0],
+  ["M9", 94.0, 12.0], ["M9", 94.0, 20.0], ["M9", 94.0, 28.0], ["M9", 100.0, 12.0], ["M9", 100.0, 20.0], ["M9", 100.0, 28.0],
+  ["M9", 106.0, 12.0], ["M9", 106.0, 20.0], ["M9", 106.0, 28.0], ["M9", 94.0, 92.0], ["M9", 94.0, 100.0], ["M9", 94.0, 108.0],
+  ["M9", 100.0, 92.0], ["M9", 100.0, 100.0], ["M9", 100.0, 108.0], ["M9", 106.0, 92.0], ["M9", 106.0, 100.0], ["M9", 106.0, 108.0],
+  ["M9", 94.0, 172.0], ["M9", 94.0, 180.0], ["M9", 94.0, 188.0], ["M9", 100.0, 172.0], ["M9", 100.0, 180.0], ["M9", 100.0, 188.0],
+  ["M9", 106.0, 172.0], ["M9", 106.0, 180.0], ["M9", 106.0, 188.0], ["M9", 136.0, 52.0], ["M9", 136.0, 60.0], ["M9", 136.0, 68.0],
+  ["M9", 142.0, 52.0], ["M9", 142.0, 60.0], ["M9", 142.0, 68.0], ["M9", 136.0, 132.0], ["M9", 136.0, 140.0], ["M9", 136.0, 148.0],
+  ["M9", 142.0, 132.0], ["M9", 142.0, 140.0], ["M9", 142.0, 148.0], ["M9", 172.0, 12.0], ["M9", 172.0, 20.0], ["M9", 172.0, 28.0],
+  ["M9", 178.0, 12.0], ["M9", 178.0, 20.0], ["M9", 178.0, 28.0], ["M9", 184.0, 12.0], ["M9", 184.0, 20.0], ["M9", 184.0, 28.0],
+  ["M9", 172.0, 92.0], ["M9", 172.0, 100.0], ["M9", 172.0, 108.0], ["M9", 178.0, 92.0], ["M9", 178.0, 100.0], ["M9", 178.0, 108.0],
+  ["M9", 184.0, 92.0], ["M9", 184.0, 100.0], ["M9", 184.0, 108.0], ["M9", 172.0, 172.0], ["M9", 172.0, 180.0], ["M9", 172.0, 188.0],
+  ["M9", 178.0, 172.0], ["M9", 178.0, 180.0], ["M9", 178.0, 188.0], ["M9", 184.0, 172.0], ["M9", 184.0, 180.0], ["M9", 184.0, 188.0],
+  ["M9", 214.0, 52.0], ["M9", 214.0, 60.0], ["M9", 214.0, 68.0], ["M9", 220.0, 52.0], ["M9", 220.0, 60.0], ["M9", 220.0, 68.0],
+  ["M9", 226.0, 52.0], ["M9", 226.0, 60.0], ["M9", 226.0, 68.0], ["M9", 214.0, 132.0], ["M9", 214.0, 140.0], ["M9", 214.0, 148.0],
+  ["M9", 220.0, 132.0], ["M9", 220.0, 140.0], ["M9", 220.0, 148.0], ["M9", 226.0, 132.0], ["M9", 226.0, 140.0], ["M9", 226.0, 148.0],
+  ["M9", 256.0, 12.0], ["M9", 256.0, 20.0], ["M9", 256.0, 28.0], ["M9", 262.0, 12.0], ["M9", 262.0, 20.0], ["M9", 262.0, 28.0],
+  ["M9", 256.0, 92.0], ["M9", 256.0, 100.0], ["M9", 256.0, 108.0], ["M9", 262.0, 92.0], ["M9", 262.0, 100.0], ["M9", 262.0, 108.0],
+  ["M9", 256.0, 172.0], ["M9", 256.0, 180.0], ["M9", 256.0, 188.0], ["M9", 262.0, 172.0], ["M9", 262.0, 180.0], ["M9", 262.0, 188.0],
+  ["M9", 292.0, 52.0], ["M9", 292.0, 60.0], ["M9", 292.0, 68.0], ["M9", 298.0, 52.0], ["M9", 298.0, 60.0], ["M9", 298.0, 68.0],
+  ["M9", 304.0, 52.0], ["M9", 304.0, 60.0], ["M9", 304.0, 68.0], ["M9", 292.0, 132.0], ["M9", 292.0, 140.0], ["M9", 292.0, 148.0],
+  ["M9", 298.0, 132.0], ["M9", 298.0, 140.0], ["M9", 298.0, 148.0], ["M9", 304.0, 132.0], ["M9", 304.0, 140.0], ["M9", 304.0, 148.0],
+  ["M9", 334.0, 12.0], ["M9", 334.0, 20.0], ["M9", 334.0, 28.0], ["M9", 340.0, 12.0], ["M9", 340.0, 20.0], ["M9", 340.0, 28.0],
+  ["M9", 346.0, 12.0], ["M9", 346.0, 20.0], ["M9", 346.0, 28.0], ["M9", 334.0, 92.0], ["M9", 334.0, 100.0], ["M9", 334.0, 108.0],
+  ["M9", 340.0, 92.0], ["M9", 340.0, 100.0], ["M9", 340.0, 108.0], ["M9", 346.0, 92.0], ["M9", 346.0, 100.0], ["M9", 346.0, 108.0],
+  ["M9", 334.0, 172.0], ["M9", 334.0, 180.0], ["M9", 334.0, 188.0], ["M9", 340.0, 172.0], ["M9", 340.0, 180.0], ["M9", 340.0, 188.0],
+  ["M9", 346.0, 172.0], ["M9", 346.0, 180.0], ["M9", 346.0, 188.0], ["M9", 376.0, 52.0], ["M9", 376.0, 60.0], ["M9", 376.0, 68.0],
+  ["M9", 382.0, 52.0], ["M9", 382.0, 60.0], ["M9", 382.0, 68.0], ["M9", 376.0, 132.0], ["M9", 376.0, 140.0], ["M9", 376.0, 148.0],
+  ["M9", 382.0, 132.0], ["M9", 382.0, 140.0], ["M9", 382.0, 148.0], ["M9", 412.0, 12.0], ["M9", 412.0, 20.0], ["M9", 412.0, 28.0],
+  ["M9", 418.0, 12.0], ["M9", 418.0, 20.0], ["M9", 418.0, 28.0], ["M9", 424.0, 12.0], ["M9", 424.0, 20.0], ["M9", 424.0, 28.0],
+  ["M9", 412.0, 92.0], ["M9", 412.0, 100.0], ["M9", 412.0, 108.0], ["M9", 418.0, 92.0], ["M9", 418.0, 100.0], ["M9", 418.0, 108.0],
+  ["M9", 424.0, 92.0], ["M9", 424.0, 100.0], ["M9", 424.0, 108.0], ["M9", 412.0, 172.0], ["M9", 412.0, 180.0], ["M9", 412.0, 188.0],
+  ["M9", 418.0, 172.0], ["M9", 418.0, 180.0], ["M9", 418.0, 188.0], ["M9", 424.0, 172.0], ["M9", 424.0, 180.0], ["M9", 424.0, 188.0],
+  ["M9", 454.0, 52.0], ["M9", 454.0, 60.0], ["M9", 454.0, 68.0], ["M9", 460.0, 52.0], ["M9", 460.0, 60.0], ["M9", 460.0, 68.0],
+  ["M9", 466.0, 52.0], ["M9", 466.0, 60.0], ["M9", 466.0, 68.0], ["M9", 454.0, 132.0], ["M9", 454.0, 140.0], ["M9", 454.0, 148.0],
+  ["M9", 460.0, 132.0], ["M9", 460.0, 140.0], ["M9", 460.0, 148.0], ["M9", 466.0, 132.0], ["M9", 466.0, 140.0], ["M9", 466.0, 148.0],
+  ["M9", 496.0, 12.0], ["M9", 496.0, 20.0], ["M9", 496.0, 28.0], ["M9", 502.0, 12.0], ["M9", 502.0, 20.0], ["M9", 502.0, 28.0],
+  ["M9", 496.0, 92.0], ["M9", 496.0, 100.0], ["M9", 496.0, 108.0], ["M9", 502.0, 92.0], ["M9", 502.0, 100.0], ["M9", 502.0, 108.0],
+  ["M9", 496.0, 172.0], ["M9", 496.0, 180.0], ["M9", 496.0, 188.0], ["M9", 502.0, 172.0], ["M9", 502.0, 180.0], ["M9", 502.0, 188.0],
+  ["M9", 532.0, 52.0], ["M9", 532.0, 60.0], ["M9", 532.0, 68.0], ["M9", 538.0, 52.0], ["M9", 538.0, 60.0], ["M9", 538.0, 68.0],
+  ["M9", 544.0, 52.0], ["M9", 544.0, 60.0], ["M9", 544.0, 68.0], ["M9", 532.0, 132.0], ["M9", 532.0, 140.0], ["M9", 532.0, 148.0],
+  ["M9", 538.0, 132.0], ["M9", 538.0, 140.0], ["M9", 538.0, 148.0], ["M9", 544.0, 132.0], ["M9", 544.0, 140.0], ["M9", 544.0, 148.0],
+  ["M9", 574.0, 12.0], ["M9", 574.0, 20.0], ["M9", 574.0, 28.0], ["M9", 580.0, 12.0], ["M9", 580.0, 20.0], ["M9", 580.0, 28.0],
+  ["M9", 586.0, 12.0], ["M9", 586.0, 20.0], ["M9", 586.0, 28.0], ["M9", 574.0, 92.0], ["M9", 574.0, 100.0], ["M9", 574.0, 108.0],
+  ["M9", 580.0, 92.0], ["M9", 580.0, 100.0], ["M9", 580.0, 108.0], ["M9", 586.0, 92.0], ["M9", 586.0, 100.0], ["M9", 586.0, 108.0],
+  ["M9", 574.0, 172.0], ["M9", 574.0, 180.0], ["M9", 574.0, 188.0], ["M9", 580.0, 172.0], ["M9", 580.0, 180.0], ["M9", 580.0, 188.0],
+  ["M9", 586.0, 172.0], ["M9", 586.0, 180.0], ["M9", 586.0, 188.0], ["M9", 616.0, 52.0], ["M9", 616.0, 60.0], ["M9", 616.0, 68.0],
+  ["M9", 622.0, 52.0], ["M9", 622.0, 60.0], ["M9", 622.0, 68.0], ["M9", 616.0, 132.0], ["M9", 616.0, 140.0], ["M9", 616.0, 148.0],
+  ["M9", 622.0, 132.0], ["M9", 622.0, 140.0], ["M9", 622.0, 148.0], ["M9", 652.0, 12.0], ["M9", 652.0, 20.0], ["M9", 652.0, 28.0],
+  ["M9", 658.0, 12.0], ["M9", 658.0, 20.0], ["M9", 658.0, 28.0], ["M9", 664.0, 12.0], ["M9", 664.0, 20.0], ["M9", 664.0, 28.0],
+  ["M9", 652.0, 92.0], ["M9", 652.0, 100.0], ["M9", 652.0, 108.0], ["M9", 658.0, 92.0], ["M9", 658.0, 100.0], ["M9", 658.0, 108.0],
+  ["M9", 664.0, 92.0], ["M9", 664.0, 100.0], ["M9", 664.0, 108.0], ["M9", 652.0, 172.0], ["M9", 652.0, 180.0], ["M9", 652.0, 188.0],
+  ["M9", 658.0, 172.0], ["M9", 658.0, 180.0], ["M9", 658.0, 188.0], ["M9", 664.0, 172.0], ["M9", 664.0, 180.0], ["M9", 664.0, 188.0],
+  ["M9", 694.0, 52.0], ["M9", 694.0, 60.0], ["M9", 694.0, 68.0], ["M9", 700.0, 52.0], ["M9", 700.0, 60.0], ["M9", 700.0, 68.0],
+  ["M9", 706.0, 52.0], ["M9", 706.0, 60.0], ["M9", 706.0, 68.0], ["M9", 694.0, 132.0], ["M9", 694.0, 140.0], ["M9", 694.0, 148.0],
+  ["M9", 700.0, 132.0], ["M9", 700.0, 140.0], ["M9", 700.0, 148.0], ["M9", 706.0, 132.0], ["M9", 706.0, 140.0], ["M9", 706.0, 148.0],
+  ["M9", 736.0, 12.0], ["M9", 736.0, 20.0], ["M9", 736.0, 28.0], ["M9", 742.0, 12.0], ["M9", 742.0, 20.0], ["M9", 742.0, 28.0],
+  ["M9", 736.0, 92.0], ["M9", 736.0, 100.0], ["M9", 736.0, 108.0], ["M9", 742.0, 92.0], ["M9", 742.0, 100.0], ["M9", 742.0, 108.0],
+  ["M9", 736.0, 172.0], ["M9", 736.0, 180.0], ["M9", 736.0, 188.0], ["M9", 742.0, 172.0], ["M9", 742.0, 180.0], ["M9", 742.0, 188.0],
+  ["M9", 772.0, 52.0], ["M9", 772.0, 60.0], ["M9", 772.0, 68.0], ["M9", 778.0, 52.0], ["M9", 778.0, 60.0], ["M9", 778.0, 68.0],
+  ["M9", 784.0, 52.0], ["M9", 784.0, 60.0], ["M9", 784.0, 68.0], ["M9", 772.0, 132.0], ["M9", 772.0, 140.0], ["M9", 772.0, 148.0],
+  ["M9", 778.0, 132.0], ["M9", 778.0, 140.0], ["M9", 778.0, 148.0], ["M9", 784.0, 132.0], ["M9", 784.0, 140.0], ["M9", 784.0, 148.0],
 ]
 sources.VSS = [
-  ["M9", 18.2, 60.0], ["M9", 18.2, 140.0], ["M9", 58.2, 20.0], ["M9", 58.2, 100.0], ["M9", 58.2, 180.0],
-  ["M9", 98.2, 60.0], ["M9", 98.2, 140.0], ["M9", 138.2, 20.0], ["M9", 138.2, 100.0], ["M9", 138.2, 180.0],
-  ["M9", 178.2, 60.0], ["M9", 178.2, 140.0], ["M9", 218.2, 20.0], ["M9", 218.2, 100.0], ["M9", 218.2, 180.0],
-  ["M9", 258.2, 60.0], ["M9", 258.2, 140.0], ["M9", 298.2, 20.0], ["M9", 298.2, 100.0], ["M9", 298.2, 180.0],
-  ["M9", 338.2, 60.0], ["M9", 338.2, 140.0], ["M9", 378.2, 20.0], ["M9", 378.2, 100.0], ["M9", 378.2, 180.0],
-  ["M9", 418.2, 60.0], ["M9", 418.2, 140.0], ["M9", 458.2, 20.0], ["M9", 458.2, 100.0], ["M9", 458.2, 180.0],
-  ["M9", 498.2, 60.0], ["M9", 498.2, 140.0], ["M9", 538.2, 20.0], ["M9", 538.2, 100.0], ["M9", 538.2, 180.0],
-  ["M9", 578.2, 60.0], ["M9", 578.2, 140.0], ["M9", 618.2, 20.0], ["M9", 618.2, 100.0], ["M9", 618.2, 180.0],
-  ["M9", 658.2, 60.0], ["M9", 658.2, 140.0], ["M9", 698.2, 20.0], ["M9", 698.2, 100.0], ["M9", 698.2, 180.0],
-  ["M9", 738.2, 60.0], ["M9", 738.2, 140.0], ["M9", 778.2, 20.0], ["M9", 778.2, 100.0], ["M9", 778.2, 180.0],
+  ["M9", 13.0, 52.0], ["M9", 13.0, 60.0], ["M9", 13.0, 68.0], ["M9", 19.0, 52.0], ["M9", 19.0, 60.0], ["M9", 19.0, 68.0],
+  ["M9", 25.0, 52.0], ["M9", 25.0, 60.0], ["M9", 25.0, 68.0], ["M9", 13.0, 132.0], ["M9", 13.0, 140.0], ["M9", 13.0, 148.0],
+  ["M9", 19.0, 132.0], ["M9", 19.0, 140.0], ["M9", 19.0, 148.0], ["M9", 25.0, 132.0], ["M9", 25.0, 140.0], ["M9", 25.0, 148.0],
+  ["M9", 55.0, 12.0], ["M9", 55.0, 20.0], ["M9", 55.0, 28.0], ["M9", 61.0, 12.0], ["M9", 61.0, 20.0], ["M9", 61.0, 28.0],
+  ["M9", 67.0, 12.0], ["M9", 67.0, 20.0], ["M9", 67.0, 28.0], ["M9", 55.0, 92.0], ["M9", 55.0, 100.0], ["M9", 55.0, 108.0],
+  ["M9", 61.0, 92.0], ["M9", 61.0, 100.0], ["M9", 61.0, 108.0], ["M9", 67.0, 92.0], ["M9", 67.0, 100.0], ["M9", 67.0, 108.0],
+  ["M9", 55.0, 172.0], ["M9", 55.0, 180.0], ["M9", 55.0, 188.0], ["M9", 61.0, 172.0], ["M9", 61.0, 180.0], ["M9", 61.0, 188.0],
+  ["M9", 67.0, 172.0], ["M9", 67.0, 180.0], ["M9", 67.0, 188.0], ["M9", 97.0, 52.0], ["M9", 97.0, 60.0], ["M9", 97.0, 68.0],
+  ["M9", 103.0, 52.0], ["M9", 103.0, 60.0], ["M9", 103.0, 68.0], ["M9", 97.0, 132.0], ["M9", 97.0, 140.0], ["M9", 97.0, 148.0],
+  ["M9", 103.0, 132.0], ["M9", 103.0, 140.0], ["M9", 103.0, 148.0], ["M9", 133.0, 12.0], ["M9", 133.0, 20.0], ["M9", 133.0, 28.0],
+  ["M9", 139.0, 12.0], ["M9", 139.0, 20.0], ["M9", 139.0, 28.0], ["M9", 145.0, 12.0], ["M9", 145.0, 20.0], ["M9", 145.0, 28.0],
+  ["M9", 133.0, 92.0], ["M9", 133.0, 100.0], ["M9", 133.0, 108.0], ["M9", 139.0, 92.0], ["M9", 139.0, 100.0], ["M9", 139.0, 108.0],
+  ["M9", 145.0, 92.0], ["M9", 145.0, 100.0], ["M9", 145.0, 108.0], ["M9", 133.0, 172.0], ["M9", 133.0, 180.0], ["M9", 133.0, 188.0],
+  ["M9", 139.0, 172.0], ["M9", 139.0, 180.0], ["M9", 139.0, 188.0], ["M9", 145.0, 172.0], ["M9", 145.0, 180.0], ["M9", 145.0, 188.0],
+  ["M9", 175.0, 52.0], ["M9", 175.0, 60.0], ["M9", 175.0, 68.0], ["M9", 181.0, 52.0], ["M9", 181.0, 60.0], ["M9", 181.0, 68.0],
+  ["M9", 187.0, 52.0], ["M9", 187.0, 60.0], ["M9", 187.0, 68.0], ["M9", 175.0, 132.0], ["M9", 175.0, 140.0], ["M9", 175.0, 148.0],
+  ["M9", 181.0, 132.0], ["M9", 181.0, 140.0], ["M9", 181.0, 148.0], ["M9", 187.0, 132.0], ["M9", 187.0, 140.0], ["M9", 187.0, 148.0],
+  ["M9", 217.0, 12.0], ["M9", 217.0, 20.0], ["M9", 217.0, 28.0], ["M9", 223.0, 12.0], ["M9", 223.0, 20.0], ["M9", 223.0, 28.0],
+  ["M9", 217.0, 92.0], ["M9", 217.0, 100.0], ["M9", 217.0, 108.0], ["M9", 223.0, 92.0], ["M9", 223.0, 100.0], ["M9", 223.0, 108.0],
+  ["M9", 217.0, 172.0], ["M9", 217.0, 180.0], ["M9", 217.0, 188.0], ["M9", 223.0, 172.0], ["M9", 223.0, 180.0], ["M9", 223.0, 188.0],
+  ["M9", 253.0, 52.0], ["M9", 253.0, 60.0], ["M9", 253.0, 68.0], ["M9", 259.0, 52.0], ["M9", 259.0, 60.0], ["M9", 259.0, 68.0],
+  ["M9", 265.0, 52.0], ["M9", 265.0, 60.0], ["M9", 265.0, 68.0], ["M9", 253.0, 132.0], ["M9", 253.0, 140.0], ["M9", 253.0, 148.0],
+  ["M9", 259.0, 132.0], ["M9", 259.0, 140.0], ["M9", 259.0, 148.0], ["M9", 265.0, 132.0], ["M9", 265.0, 140.0], ["M9", 265.0, 148.0],
+  ["M9", 295.0, 12.0], ["M9", 295.0, 20.0], ["M9", 295.0, 28.0], ["M9", 301.0, 12.0], ["M9", 301.0, 20.0], ["M9", 301.0, 28.0],
+  ["M9", 307.0, 12.0], ["M9", 307.0, 20.0], ["M9", 307.0, 28.0], ["M9", 295.0, 92.0], ["M9", 295.0, 100.0], ["M9", 295.0, 108.0],
+  ["M9", 301.0, 92.0], ["M9", 301.0, 100.0], ["M9", 301.0, 108.0], ["M9", 307.0, 92.0], ["M9", 307.0, 100.0], ["M9", 307.0, 108.0],
+  ["M9", 295.0, 172.0], ["M9", 295.0, 180.0], ["M9", 295.0, 188.0], ["M9", 301.0, 172.0], ["M9", 301.0, 180.0], ["M9", 301.0, 188.0],
+  ["M9", 307.0, 172.0], ["M9", 307.0, 180.0], ["M9", 307.0, 188.0], ["M9", 337.0, 52.0], ["M9", 337.0, 60.0], ["M9", 337.0, 68.0],
+  ["M9", 343.0, 52.0], ["M9", 343.0, 60.0], ["M9", 343.0, 68.0], ["M9", 337.0, 132.0], ["M9", 337.0, 140.0], ["M9", 337.0, 148.0],
+  ["M9", 343.0, 132.0], ["M9", 343.0, 140.0], ["M9", 343.0, 148.0], ["M9", 373.0, 12.0], ["M9", 373.0, 20.0], ["M9", 373.0, 28.0],
+  ["M9", 379.0, 12.0], ["M9", 379.0, 20.0], ["M9", 379.0, 28.0], ["M9", 385.0, 12.0], ["M9", 385.0, 20.0], ["M9", 385.0, 28.0],
+  ["M9", 373.0, 92.0], ["M9", 373.0, 100.0], ["M9", 373.0, 108.0], ["M9", 379.0, 92.0], ["M9", 379.0, 100.0], ["M9", 379.0, 108.0],
+  ["M9", 385.0, 92.0], ["M9", 385.0, 100.0], ["M9", 385.0, 108.0], ["M9", 373.0, 172.0], ["M9", 373.0, 180.0], ["M9", 373.0, 188.0],
+  ["M9", 379.0, 172.0], ["M9", 379.0, 180.0], ["M9", 379.0, 188.0], ["M9", 385.0, 172.0], ["M9", 385.0, 180.0], ["M9", 385.0, 188.0],
+  ["M9", 415.0, 52.0], ["M9", 415.0, 60.0], ["M9", 415.0, 68.0], ["M9", 421.0, 52.0], ["M9", 421.0, 60.0], ["M9", 421.0, 68.0],
+  ["M9", 427.0, 52.0], ["M9", 427.0, 60.0], ["M9", 427.0, 68.0], ["M9", 415.0, 132.0], ["M9", 415.0, 140.0], ["M9", 415.0, 148.0],
+  ["M9", 421.0, 132.0], ["M9", 421.0, 140.0], ["M9", 421.0, 148.0], ["M9", 427.0, 132.0], ["M9", 427.0, 140.0], ["M9", 427.0, 148.0],
+  ["M9", 457.0, 12.0], ["M9", 457.0, 20.0], ["M9", 457.0, 28.0], ["M9", 463.0, 12.0], ["M9", 463.0, 20.0], ["M9", 463.0, 28.0],
+  ["M9", 457.0, 92.0], ["M9", 457.0, 100.0], ["M9", 457.0, 108.0], ["M9", 463.0, 92.0], ["M9", 463.0, 100.0], ["M9", 463.0, 108.0],
+  ["M9", 457.0, 172.0], ["M9", 457.0, 180.0], ["M9", 457.0, 188.0], ["M9", 463.0, 172.0], ["M9", 463.0, 180.0], ["M9", 463.0, 188.0],
+  ["M9", 493.0, 52.0], ["M9", 493.0, 60.0], ["M9", 493.0, 68.0], ["M9", 499.0, 52.0], ["M9", 499.0, 60.0], ["M9", 499.0, 68.0],
+  ["M9", 505.0, 52.0], ["M9", 505.0, 60.0], ["M9", 505.0, 68.0], ["M9", 493.0, 132.0], ["M9", 493.0, 140.0], ["M9", 493.0, 148.0],
+  ["M9", 499.0, 132.0], ["M9", 499.0, 140.0], ["M9", 499.0, 148.0], ["M9", 505.0, 132.0], ["M9", 505.0, 140.0], ["M9", 505.0, 148.0],
+  ["M9", 535.0, 12.0], ["M9", 535.0, 20.0], ["M9", 535.0, 28.0], ["M9", 541.0, 12.0], ["M9", 541.0, 20.0], ["M9", 541.0, 28.0],
+  ["M9", 547.0, 12.0], ["M9", 547.0, 20.0], ["M9", 547.0, 28.0], ["M9", 535.0, 92.0], ["M9", 535.0, 100.0], ["M9", 535.0, 108.0],
+  ["M9", 541.0, 92.0], ["M9", 541.0, 100.0], ["M9", 541.0, 108.0], ["M9", 547.0, 92.0], ["M9", 547.0, 100.0], ["M9", 547.0, 108.0],
+  ["M9", 535.0, 172.0], ["M9", 535.0, 180.0], ["M9", 535.0, 188.0], ["M9", 541.0, 172.0], ["M9", 541.0, 180.0], ["M9", 541.0, 188.0],
+  ["M9", 547.0, 172.0], ["M9", 547.0, 180.0], ["M9", 547.0, 188.0], ["M9", 577.0, 52.0], ["M9", 577.0, 60.0], ["M9", 577.0, 68.0],
+  ["M9", 583.0, 52.0], ["M9", 583.0, 60.0], ["M9", 583.0, 68.0], ["M9", 577.0, 132.0], ["M9", 577.0, 140.0], ["M9", 577.0, 148.0],
+  ["M9", 583.0, 132.0], ["M9", 583.0, 140.0], ["M9", 583.0, 148.0], ["M9", 613.0, 12.0], ["M9", 613.0, 20.0], ["M9", 613.0, 28.0],
+  ["M9", 619.0, 12.0], ["M9", 619.0, 20.0], ["M9", 619.0, 28.0], ["M9", 625.0, 12.0], ["M9", 625.0, 20.0], ["M9", 625.0, 28.0],
+  ["M9", 613.0, 92.0], ["M9", 613.0, 100.0], ["M9", 613.0, 108.0], ["M9", 619.0, 92.0], ["M9", 619.0, 100.0], ["M9", 619.0, 108.0],
+  ["M9", 625.0, 92.0], ["M9", 625.0, 100.0], ["M9", 625.0, 108.0], ["M9", 613.0, 172.0], ["M9", 613.0, 180.0], ["M9", 613.0, 188.0],
+  ["M9", 619.0, 172.0], ["M9", 619.0, 180.0], ["M9", 619.0, 188.0], ["M9", 625.0, 172.0], ["M9", 625.0, 180.0], ["M9", 625.0, 188.0],
+  ["M9", 655.0, 52.0], ["M9", 655.0, 60.0], ["M9", 655.0, 68.0], ["M9", 661.0, 52.0], ["M9", 661.0, 60.0], ["M9", 661.0, 68.0],
+  ["M9", 667.0, 52.0], ["M9", 667.0, 60.0], ["M9", 667.0, 68.0], ["M9", 655.0, 132.0], ["M9", 655.0, 140.0], ["M9", 655.0, 148.0],
+  ["M9", 661.0, 132.0], ["M9", 661.0, 140.0], ["M9", 661.0, 148.0], ["M9", 667.0, 132.0], ["M9", 667.0, 140.0], ["M9", 667.0, 148.0],
+  ["M9", 697.0, 12.0], ["M9", 697.0, 20.0], ["M9", 697.0, 28.0], ["M9", 703.0, 12.0], ["M9", 703.0, 20.0], ["M9", 703.0, 28.0],
+  ["M9", 697.0, 92.0], ["M9", 697.0, 100.0], ["M9", 697.0, 108.0], ["M9", 703.0, 92.0], ["M9", 703.0, 100.0], ["M9", 703.0, 108.0],
+  ["M9", 697.0, 172.0], ["M9", 697.0, 180.0], ["M9", 697.0, 188.0], ["M9", 703.0, 172.0], ["M9", 703.0, 180.0], ["M9", 703.0, 188.0],
+  ["M9", 733.0, 52.0], ["M9", 733.0, 60.0], ["M9", 733.0, 68.0], ["M9", 739.0, 52.0], ["M9", 739.0, 60.0], ["M9", 739.0, 68.0],
+  ["M9", 745.0, 52.0], ["M9", 745.0, 60.0], ["M9", 745.0, 68.0], ["M9", 733.0, 132.0], ["M9", 733.0, 140.0], ["M9", 733.0, 148.0],
+  ["M9", 739.0, 132.0], ["M9", 739.0, 140.0], ["M9", 739.0, 148.0], ["M9", 745.0, 132.0], ["M9", 745.0, 140.0], ["M9", 745.0, 148.0],
+  ["M9", 775.0, 12.0], ["M9", 775.0, 20.0], ["M9", 775.0, 28.0], ["M9", 781.0, 12.0], ["M9", 781.0, 20.0], ["M9", 781.0, 28.0],
+  ["M9", 787.0, 12.0], ["M9", 787.0, 20.0], ["M9", 787.0, 28.0], ["M9", 775.0, 92.0], ["M9", 775.0, 100.0], ["M9", 775.0, 108.0],
+  ["M9", 781.0, 92.0], ["M9", 781.0, 100.0], ["M9", 781.0, 108.0], ["M9", 787.0, 92.0], ["M9", 787.0, 100.0], ["M9", 787.0, 108.0],
+  ["M9", 775.0, 172.0], ["M9", 775.0, 180.0], ["M9", 775.0, 188.0], ["M9", 781.0, 172.0], ["M9", 781.0, 180.0], ["M9", 781.0, 188.0],
+  ["M9", 787.0, 172.0], ["M9", 787.0, 180.0], ["M9", 787.0, 188.0],
 ]
-
-# Coverage: constructs that no legal input reaches
-[[coverage.exclude]]
-module = "dms_core_registers"
-text = ["default: begin"]
-reason = "the handshake state is set to IDLE by reset and then only moves between its five named codes, so the default item is never taken"
-
-[[coverage.exclude]]
-module = "dms_register_port"
-text = ["default: begin"]
-reason = "the handshake state is set to IDLE by reset and then only moves between its three named codes, so the default item is never taken"
-
-[[coverage.exclude]]
-module = "dms_sequencer"
-text = ["default: begin"]
-reason = "the control state is set to IDLE by reset and then only moves between its eleven named codes, so the default item of the control case is never taken. The bank read decode has the same text, and its empty default, which is taken while idle, is left out with it."
-
-[[coverage.exclude]]
-module = "dms_sequencer"
-text = ["if (command_grant) begin"]
-reason = "the command arbiter grants a batch start in the cycle it is asked for, ahead of tile starts and drains, so command_grant is 1 in every cycle of BATCH_START and the else arm is never taken. The if arm goes with it."

@@ -13,6 +13,34 @@ set macro_y [snap_down [expr {$::die_height - $::row_height - $macro_height}] 0.
 set row_end [place_macro_row $::sram_row 0 $macro_y $::macro_step]
 puts "floorplan: SRAM row at y $macro_y, east end at $row_end"
 
+# Placement keep-outs
+# Global placement keeps out of the SRAM row's band, channels and strips
+# included, and out of a band under each pin channel's mouth. Logic placed
+# up in the band was wired from strip to strip over the row's top edge, and
+# logic at a mouth crowded the wires that fan out there, both overflowing
+# the global routes. The blockages are soft, so hold and repair buffers can
+# still stand beside the SRAM pins.
+set core_top [expr {$::die_height - $::row_height}]
+create_blockage -soft -region [list 0 $macro_y $::die_width $core_top]
+
+set edges {}
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  lappend edges [list [microns [$box xMin]] [microns [$box xMax]]]
+}
+set edges [lsort -real -index 0 $edges]
+set channels [list [list 0 [expr {[lindex $edges 0 0] - $::macro_halo}]]]
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+  lappend channels [list [expr {[lindex $west 1] + $::macro_halo}] [expr {[lindex $east 0] - $::macro_halo}]]
+}
+foreach channel $channels {
+  lassign $channel low high
+  if {$high - $low > 2 * $::macro_halo} {
+    create_blockage -soft -region [list [expr {max(0, $low - $::mouth_margin)}] \
+      [expr {$macro_y - $::mouth_depth}] [expr {$high + $::mouth_margin}] $macro_y]
+  }
+}
+
 # Keep-outs that the M5 pins must clear: the supply straps to come
 set strap_bands [strap_keepouts $::strap_offset $::strap_width $::strap_spacing $::strap_pitch $::die_width]
 

@@ -61,10 +61,22 @@ set ::layer_resistance {}
 set ::signal_layers M2-M5
 set ::clock_layers M4-M5
 
+# Share of each layer's tracks that global routing leaves to detailed
+# routing. Cell pins are reached from M2 and M3 alone, so M4 and M5 keep less
+# in hand; with the stock 0.25 on all four, single M4 edges beside the strap
+# vias stayed over.
+set ::route_adjustments {M2-M3 0.25 M4-M5 0.15}
+
 # Placement, and the band that the placed utilization (cells and macros over
 # the core) must keep to
-set ::place_density 0.65
+set ::place_density 0.55
+set ::place_routability 1
 set ::utilization_range {0.40 0.65}
+
+# Band under each pin channel's mouth, where the SRAM wires fan out, kept
+# clear of logic: its depth, and how far it reaches past the channel's sides
+set ::mouth_depth 10.0
+set ::mouth_margin 8.0
 
 # Scan
 set ::scan_chains 4

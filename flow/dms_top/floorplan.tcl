@@ -6,6 +6,10 @@ initialize_floorplan -site $::site \
   -core_area [list 0 $::row_height $::die_width [expr {$::die_height - $::row_height}]]
 source [file join $::platform_dir openRoad make_tracks.tcl]
 
+# The partitions reach the north and south edges, past the rows, so the core
+# is widened to the whole die. The rows stay where they are.
+[block] setCoreArea [[block] getDieArea]
+
 set spine_bottom $::partition_height
 set spine_top [expr {$spine_bottom + $::spine_height}]
 
@@ -59,12 +63,12 @@ puts "floorplan: bank channel from $bank_channel_x to $east_x"
 
 # Spine stations
 # S0 sits at the west end of the spine, east of the bank channel. The pair 0
-# and pair 1 stations sit at those pairs' spine pin groups, and S1 in the
-# spine between pairs 2 and 3.
+# and pair 1 stations sit centred on those pairs' spine pin groups, the tile
+# pins at the east end included, and S1 in the spine between pairs 2 and 3.
 set pin_low 1e9
 set pin_high -1e9
 foreach mterm [$partition_master getMTerms] {
-  if {![string match weight_data* [$mterm getName]]} {
+  if {[$mterm getSigType] in {POWER GROUND} || [string match chain_* [$mterm getName]]} {
     continue
   }
   set box [$mterm getBBox]

@@ -12,13 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Mesh
 # Rails and M5 straps serve the top's own cells. M6 crosses the partitions'
-# M5 strap pins, M7 gathers M6, and the M8 and M9 pairs run under each row
-# and column of the 40 um bump array, where the strip is fed. Cut pitches
-# above M6 keep the via arrays at the deck's spacing.
-set bump_offset [expr {$::bump_pitch / 2}]
-set mesh_width 1.6
-set mesh_spacing 2.0
-set mesh_offset [expr {$bump_offset - ($mesh_width + $mesh_spacing) / 2}]
+# M5 strap pins, M7 gathers M6, and M8 and M9 spread the bumps' current, at a
+# pitch of 10 um and 6 um. The strip draws some 0.65 A through 50 bumps a
+# net, and with one pair of 1.6 um straps under each row and column of bumps
+# the drop reached 5.6%, most of it in M9. The deck allows no M8 or M9 wider
+# than 2 um, so the mesh has many straps of that width instead. Cut pitches
+# above M6 keep the via arrays at the deck's spacing. The M8 and M9 straps are
+# cut at the die edge, which they would otherwise overhang by 9 nm.
+set mesh_width 2.0
+set mesh_spacing 1.0
+set m8_pitch 10.0
+set m9_pitch 6.0
+set m9_offset 1.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -27,9 +32,9 @@ add_pdn_stripe -grid core -layer M5 -width $::strap_width -spacing $::strap_spac
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $::bump_pitch -offset $mesh_offset
+  -pitch $m8_pitch -offset [expr {$m8_pitch - ($mesh_width + $mesh_spacing) / 2}] -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $::bump_pitch -offset $mesh_offset
+  -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -49,18 +54,90 @@ add_pdn_connect -grid bank -layers {M4 M5}
 
 pdngen
 
-# Feed points for drop analysis: each bump on its M9 strap, the nets in a
-# checkerboard
+# M5 straps clear of the pin groups
+# A station register drives the pins of both partitions of its pair through
+# one vertical M5 wire across the spine, on the pins' own track. Straps of the
+# top's M5 grid that stand over a pin group block those tracks, and the
+# detours around them overflowed the global routes beside the stations. Over
+# each pin group's width the spine's M5 straps go, with the via stacks under
+# them, and the rails there are fed from the straps on either side.
+set partition_master [[ord::get_db] findMaster dms_partition]
+set pin_low 1e9
+set pin_high -1e9
+foreach mterm [$partition_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND} || [string match chain_* [$mterm getName]]} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set pin_low [expr {min($pin_low, [$box xMin])}]
+  set pin_high [expr {max($pin_high, [$box xMax])}]
+}
+set groups {}
+foreach inst [insts_of_master dms_partition] {
+  if {[$inst getOrient] eq "R0"} {
+    set x [lindex [$inst getOrigin] 0]
+    lappend groups [list [expr {$x + $pin_low - [dbu 0.2]}] [expr {$x + $pin_high + [dbu 0.2]}]]
+  }
+}
+set spine_low [dbu $::partition_height]
+set spine_high [dbu [expr {$::partition_height + $::spine_height}]]
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} {
+        continue
+      }
+      set over_pins 0
+      foreach group $groups {
+        lassign $group low high
+        if {[$box xMin] >= $low && [$box xMax] <= $high} {
+          set over_pins 1
+        }
+      }
+      if {!$over_pins} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer_name [[$via getTopLayer] getName]
+      } else {
+        set layer_name [[$box getTechLayer] getName]
+      }
+      if {$layer_name in {M3 M4 M5 M6}} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "power: $removed shapes of M5 straps and their vias taken off the pin groups"
+
+# Feed points for drop analysis
+# Each bump of the 40 um array, the nets in a checkerboard, lands on the M9
+# straps of its net under a pad of 16 um. It is given as three points along
+# each such strap, at the pad's middle and its two ends.
+set bump_offset [expr {$::bump_pitch / 2}]
+set pad 16.0
 file mkdir [stage_dir power]
 set feeds [open [file join [stage_dir power] bumps.txt] w]
 for {set column 0} {$column * $::bump_pitch + $bump_offset < $::die_width} {incr column} {
   for {set row 0} {$row * $::bump_pitch + $bump_offset < $::die_height} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set x [expr {$column * $::bump_pitch + $mesh_offset}]
-    if {$net eq "VDD"} {
-      set x [expr {$x + $mesh_width + $mesh_spacing}]
+    set bump_x [expr {$column * $::bump_pitch + $bump_offset}]
+    set bump_y [expr {$row * $::bump_pitch + $bump_offset}]
+    set strap_x [expr {$m9_offset + ($net eq "VDD" ? $mesh_width + $mesh_spacing : 0)}]
+    for {} {$strap_x < $bump_x + $pad / 2} {set strap_x [expr {$strap_x + $m9_pitch}]} {
+      if {$strap_x < $bump_x - $pad / 2} {
+        continue
+      }
+      foreach dy [list [expr {-$pad / 2}] 0 [expr {$pad / 2}]] {
+        puts $feeds [format "%s M9 %.3f %.3f" $net $strap_x [expr {$bump_y + $dy}]]
+      }
     }
-    puts $feeds [format "%s M9 %.3f %.3f" $net $x [expr {$row * $::bump_pitch + $bump_offset}]]
   }
 }
 close $feeds

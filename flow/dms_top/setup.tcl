@@ -14,17 +14,21 @@ set ::extra_libs [list [file join $::partition_views dms_partition_$::corner.lib
 set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL*}
 set ::tap_cell TAPCELL_ASAP7_75t_L
 
-# Outline: the west block, a channel, then four partition pairs with
-# channels between them. The spine height puts the north row's origin on the
-# M4 tracks, as the south row's already is.
+# Outline: the west block, a channel, four partition pairs with channels
+# between them, and a margin at the east edge. The spine height puts the north
+# row's origin on the M4 tracks, as the south row's already is.
+# The east margin leaves the router room to reach the chain inputs of
+# partitions 6 and 7 for their ties. It is five steps of 0.432 um, taken from
+# the west block, so every partition origin stays on that grid.
 set ::site asap7sc7p5t
 set ::row_height 0.27
-set ::west_block_width 110.16
+set ::west_block_width 108.0
 set ::channel_width 9.936
+set ::east_margin 2.16
 set ::spine_height 27.0
 set ::partition_width 165.024
 set ::partition_height 87.48
-set ::die_width [expr {$::west_block_width + 4 * ($::channel_width + $::partition_width)}]
+set ::die_width [expr {$::west_block_width + 4 * ($::channel_width + $::partition_width) + $::east_margin}]
 set ::die_height [expr {2 * $::partition_height + $::spine_height}]
 
 set ::macro_halo 1.08
@@ -45,7 +49,7 @@ set ::pin_rules {
 }
 
 # Supply: rails, M5 and M6 for the top's own cells and the partitions' M5
-# straps, M7, then the M8 and M9 mesh under the 40 um bump array
+# straps, M7, then the M8 and M9 mesh that the 40 um bump array feeds
 set ::strap_width 0.12
 set ::strap_spacing 0.072
 set ::strap_pitch 5.4
@@ -61,9 +65,15 @@ set ::signal_layers M2-M7
 set ::clock_layers M4-M7
 
 # Placement, and the band that the placed utilization (cells and macros over
-# the core) must keep to
-set ::place_density 0.65
+# the core) must keep to. The top's cells fill a tenth of the room that the
+# blocks leave, and at a density of 0.65 the register port and the merge FIFOs
+# piled up to 70 or 80% against their fences, where the global routes overflowed.
+set ::place_density 0.5
 set ::utilization_range {0.60 0.90}
+
+# The merge FIFOs stand in the spine at pair 0, where the global routes are
+# tightest, so placement also looks at the routes
+set ::place_routability 1
 
 # Scan
 set ::scan_chains 11

@@ -14,7 +14,6 @@ set ::platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 
 # Library corner: slow for every stage, typical and fast for timing views
 set ::corner [flow_setting FLOW_CORNER slow]
-set ::corner_code [dict get {slow SS typical TT fast FF} $::corner]
 
 proc design_file {name} {
   return [file join $::flow_root flow $::flow_design $name]
@@ -23,6 +22,30 @@ proc design_file {name} {
 foreach library {floorplan scan} {
   source [file join $::flow_root flow lib $library.tcl]
 }
+
+# Settings that a design's setup.tcl may override
+# Times are in ps, as in the constraints.
+set ::place_routability 0
+
+# Clock tree
+set ::clock_max_skew 25
+set ::clock_max_slew 50
+set ::hold_margin 10
+
+# Routing
+# Global routes mend only the hold ends that miss, and repair on the routed
+# wires aims at the setup margin. Detailed routing starts only above the
+# setup floor.
+set ::route_adjustments {* 0.25}
+set ::route_hold_margin -0.5
+set ::route_setup_floor -10
+set ::routed_setup_margin 10
+set ::antenna_diode {}
+set ::antenna_margin 10
+
+# Fill, of every threshold flavour, since a row takes only its own
+set ::fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 source [design_file setup.tcl]
 
 # Runs side by side take half the machine each
@@ -42,6 +65,16 @@ proc flow_hook {name} {
   }
 }
 
+# Commands of one design at a point of a shared stage, from
+# flow/DESIGN/POINT_hook.tcl where that file exists. They run at global level,
+# as the stage itself does.
+proc design_hook {point} {
+  set file [design_file ${point}_hook.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
 # Platform views
 proc read_physical_views {} {
   set lef_dir [file join $::platform_dir lef]
@@ -57,26 +90,56 @@ proc read_physical_views {} {
   }
 }
 
-proc read_platform_views {} {
+# Liberty files of one corner. A design whose own views differ by corner
+# gives them in ::corner_extra_libs, a dict by corner name.
+proc liberty_files {corner} {
   set lib_dir [file join $::platform_dir lib NLDM]
-  read_physical_views
+  set code [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
   foreach vt $::cell_flavours {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      set libs [lsort [glob [file join $lib_dir asap7sc7p5t_${group}_${vt}VT_${::corner_code}_nldm_2*.lib*]]]
-      read_liberty [lindex $libs 0]
+      set libs [lsort [glob [file join $lib_dir asap7sc7p5t_${group}_${vt}VT_${code}_nldm_2*.lib*]]]
+      lappend files [lindex $libs 0]
     }
   }
   foreach macro $::macro_masters {
-    read_liberty [file join $lib_dir $macro.lib]
+    lappend files [file join $lib_dir $macro.lib]
   }
-  foreach lib $::extra_libs {
+  if {[info exists ::corner_extra_libs] && [dict exists $::corner_extra_libs $corner]} {
+    lappend files {*}[dict get $::corner_extra_libs $corner]
+  } else {
+    lappend files {*}$::extra_libs
+  }
+  return $files
+}
+
+proc read_platform_views {} {
+  read_physical_views
+  foreach lib [liberty_files $::corner] {
     read_liberty $lib
   }
 }
 
+# Several corners in one session, the first of them the one that reports
+# and repairs go by first
+proc read_corner_views {corners} {
+  read_physical_views
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # Timing context of every stage: constraints with their derates, wire values
+# Behind the clock tree the port budgets count from the registers' mean
+# arrival, which the constraints measure only once the tree is built.
 proc set_timing_context {} {
   read_sdc $::sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source [file join $::platform_dir setRC.tcl]
   foreach {layer_name resistance} $::layer_resistance {
     set_layer_rc -layer $layer_name -resistance $resistance
@@ -95,8 +158,12 @@ proc stage_db {stage} {
   return [file join [stage_dir $stage] $::flow_design.odb]
 }
 
-proc load_stage {stage} {
-  read_platform_views
+proc load_stage {stage {corners {}}} {
+  if {$corners eq {}} {
+    read_platform_views
+  } else {
+    read_corner_views $corners
+  }
   read_db [stage_db $stage]
   set_timing_context
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -175,6 +242,24 @@ proc report_stage_timing {stage tag} {
   }
 }
 
+# Setup and hold behind the clock tree, at every corner of the session
+proc report_clocked_timing {stage tag} {
+  write_report [file join [stage_dir $stage] timing_$tag.rpt] {
+    {report_worst_slack -max -digits 1}
+    {report_tns -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -min -digits 1}
+    {report_clock_latency -digits 1}
+    {report_clock_skew -digits 1}
+    {report_clock_skew -hold -digits 1}
+    {report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+    {report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+    {report_checks -path_delay max -group_path_count 30 -format end -digits 1}
+    {report_checks -path_delay min -group_path_count 30 -format end -digits 1}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  }
+}
+
 proc report_stage_area {stage} {
   write_report [file join [stage_dir $stage] area.rpt] {
     report_design_area
@@ -200,8 +285,64 @@ proc report_vt_share {} {
   puts [format "SLVT cells: %d of %d, %.1f%%" $slvt $total [expr {100.0 * $slvt / max($total, 1)}]]
 }
 
+# Sign-off wants a buffer or an inverter between each port and the logic.
+# The ones that port buffering left are kept from here on, because repair
+# behind the clock tree folded such inverters into the gates they fed. The
+# mark is kept in the database.
+proc keep_port_cells {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set kept 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "ports: $kept port buffers and inverters kept"
+}
+
 # Stage checks
 # A stage stops with an error where the design is not fit to go on.
+
+# Markers in a report of the router or checker; none where it wrote no file
+proc count_markers {file} {
+  set count 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+
+# Detailed routing starts only from global routes that fit every gcell edge
+# and from a setup slack no worse than the floor
+proc check_global_routes {congestion_file} {
+  set overflow [count_markers $congestion_file]
+  if {$overflow > 0} {
+    error "$overflow gcell edges overflow, see $congestion_file"
+  }
+  set slack [sta::worst_slack -max]
+  if {$slack < $::route_setup_floor} {
+    error [format "setup slack %.1f ps is below the floor of %.1f ps for detailed routing" $slack $::route_setup_floor]
+  }
+}
 
 # Every endpoint constrained, every register clocked, no combinational loop
 proc check_constraints {} {

@@ -6,9 +6,15 @@ load_stage scan
 global_placement -density $::place_density
 source [design_file scan.tcl]
 
-# Timing-driven placement with the chains in
+# Timing-driven placement with the chains in, and routability-driven where
+# the design asks for it
 buffer_ports
-global_placement -timing_driven -density $::place_density
+design_hook global
+set routability {}
+if {$::place_routability} {
+  set routability -routability_driven
+}
+global_placement -timing_driven {*}$routability -density $::place_density
 
 check_constraints
 save_stage global
