@@ -128,12 +128,23 @@ unit:
 # The partition's flow through global and detailed placement
 flow-partition: $(BUILD)/dms_partition/place/dms_partition.odb
 
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+handoff: final-partition final-top
+
+# Every level from the sources to GDS, then the sign-off command at each level and the
+# project's own checks. It runs outside CI, and its failures are the next work.
+signoff: final-partition
+	signoff run signoff/dms_partition.toml -j 4
+	$(MAKE) final-top
+	signoff run signoff/dms_top.toml -j 4
+	$(MAKE) own-checks
+
 # Small copies of the layout pictures for runs/
 pictures: images
 	convert $(BUILD)/dms_partition/dms_partition.png -resize 800x -colors 32 -strip runs/dms_partition_placed.png
 	convert $(BUILD)/dms_top/dms_top.png -resize 900x -colors 32 -strip runs/dms_top_placed.png
 
-.PHONY: model-check unit flow-partition pictures
+.PHONY: model-check unit flow-partition pictures handoff signoff
 
 # What CI runs on every landing. Each step prints its own verdict, and the last line counts them.
 CHECK_STEPS := model-check unit signoff-design flow-partition equivalence-placed early check-floorplan-dms_partition

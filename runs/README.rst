@@ -56,6 +56,26 @@ One row for each run that decided something, newest last. Timing is at the slow 
      -
      - 130,401 (80%)
      - :doc:`r03_top_scan_ports`
+   * - r07
+     - dms_partition
+     - GDS and whole sign-off, both modes
+     - +23.0
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 7,977 (56%)
+     - :doc:`r07_partition_signoff`
+   * - r08
+     - dms_top
+     - global route, stopped
+     - -39
+     -
+     - +4.2 (FF)
+     - 16 edges
+     -
+     - 131,276 (at t3)
+     - :doc:`r08_top_global_route`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
