@@ -59,7 +59,7 @@ First review
      - One delay register at the pair 0/1 boundary put two copies of the weight bus on 175 um of spine, 361 to 437 wires against 416 M4 tracks.
      - serious
      - A local station at each of pair 0's and pair 1's pin groups, loaded from the trunk as it passes. The spine is about 27 um tall.
-     - Global routing of the top with the stations placed (a later run, listed as open until then).
+     - Global routing of the top with the stations placed (run r08). With the trunk on M4 the spine at pair 0, where the merge FIFOs stand, overflowed by hundreds of edges, so the trunk runs on M6. Sixteen edges still overflow by one track, so this stays open.
    * - 10
      - The decoder windows were one ring larger than the head needs, about 6,800 cycles per batch for nothing.
      - minor
