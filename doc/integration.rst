@@ -26,7 +26,7 @@ Hand-off views
    * - partition abstract
      - LEF and Liberty of ``dms_partition`` with the pin budgets of :doc:`spec`, for timing the strip by level
 
-The spine buses, their stations and layers are described in :doc:`bus_plan`. The Makefile builds every view from a clean checkout. The SRAMs have one timing view for every corner, so the Liberty arcs through them are estimates.
+The spine buses, their stations and layers are described in :doc:`bus_plan`. ``make handoff`` builds every view from a clean checkout. The partition's views are built today. The top's wait for its routing, which is not finished, as the README says. The SRAMs have one timing view for every corner, so the Liberty arcs through them are estimates.
 
 Pins and edges
 --------------
