@@ -76,6 +76,16 @@ One row for each run that decided something, newest last. Timing is at the slow 
      -
      - 131,276 (at t3)
      - :doc:`r08_top_global_route`
+   * - r09
+     - dms_top
+     - global route, stopped (trial)
+     - +29.4
+     - 0
+     - +4.7 (FF)
+     - 6 edges
+     -
+     -
+     - :doc:`r09_top_scan_exception_trial`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
