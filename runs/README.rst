@@ -58,7 +58,7 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - :doc:`r03_top_scan_ports`
    * - r07
      - dms_partition
-     - GDS and whole sign-off, both modes
+     - GDS and whole sign-off, both modes: SIGNOFF PASS
      - +23.0
      - 0
      - +3.8 (FF)
@@ -88,5 +88,7 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - :doc:`r09_top_scan_exception_trial`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
+
+``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, and ``dms_partition_signoff.txt`` holds the verdict lines of the partition's last whole run.
 
 The pictures ``dms_partition_placed.png`` and ``dms_top_placed.png`` are generated: ``make pictures`` draws them from the placed DEFs and reduces them for this folder.

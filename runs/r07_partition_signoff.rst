@@ -67,6 +67,6 @@ Setup repair had folded three of the chain's port inverters into AO22 gates, and
      - 3,690.8 um2, 55.6%
      - 3,692.7 um2, 55.6%
 
-The worst hold is at the tile data inputs (``tile_data[60]`` to ``tile_data_q[60]``, +3.8 ps at FF). It is a port path, which the top times through the partition's view. The worst hold between registers is +9.0 ps, on a scan path in the lane array. DRC ran on 36 of the die's 153 windows of 10 um, as the command does at this size. The record check stays open until ``runs/signoff.csv`` holds the partition's figures, which a run with ``--record`` writes.
+The worst hold is at the tile data inputs (``tile_data[60]`` to ``tile_data_q[60]``, +3.8 ps at FF). It is a port path, which the top times through the partition's view. The worst hold between registers is +9.0 ps, on a scan path in the lane array. DRC ran on 36 of the die's 153 windows of 10 um, as the command does at this size. A fifth run with ``--record`` wrote the partition's figures into ``runs/signoff.csv`` and failed only because the pending list still held a record row for the partition. With that row narrowed to the top, the sixth run gives SIGNOFF PASS at the partition level, with 28 checks passed and the rest not applicable. Its verdict lines are in ``dms_partition_signoff.txt``.
 
 The placed figures of the partition moved with the new floorplan settings: the placed worst slack is now +17.3 ps at 55% utilization, against +9.2 ps and 54.5% in r02. The utilization after the tree and repair, 55.6%, is two and a half points over the planned 53%, and the own utilization check fails on it: the outline is to be set from the synthesized area at RTL freeze.

@@ -8,7 +8,7 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS, and its whole sign-off run in both modes passes every check but `record`, which waits for a run with `--record`. The top is placed and its clock tree built, but its global route still overflows and its functional-mode scan paths miss, so it has no routed layout and no whole sign-off run yet. Everything still open is listed in `signoff/pending`. The RTL passes the testbench, the latency bench, the unit benches and the coverage bar. RTL freeze has not been declared.
+The design is not signed off. The partition is routed to GDS, and its whole sign-off run in both modes gives SIGNOFF PASS at the partition level (runs/dms_partition_signoff.txt). The top is placed and its clock tree built, but its global route still overflows and its functional-mode scan paths miss, so it has no routed layout and no whole sign-off run yet. Everything still open is listed in `signoff/pending`. The RTL passes the testbench, the latency bench, the unit benches and the coverage bar. RTL freeze has not been declared.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
