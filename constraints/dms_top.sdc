@@ -114,6 +114,15 @@ if {$mode eq "shift"} {
   set_output_delay {*}$register -max 400 $register_scan_outputs
   set_output_delay {*}$register -min 0 $register_scan_outputs
 
+  # Scan through the partitions
+  # The partitions' views time their scan flops' scan inputs, which carry nothing here. scan_en is
+  # held at 0 in this mode and every scan flop's scan enable is on scan_en (the floorplan check's
+  # scan_enable item counts them), so no scan input reaches a register. Shift times these paths at 4 ns.
+  set_false_path -setup -to [get_pins u_partition_*/scan_in*]
+  # Each partition's scan outputs drive only the next partition's scan inputs or the scan_out ports,
+  # which the tester reads in shift alone, so the paths out of them carry nothing here either.
+  set_false_path -setup -through [get_pins u_partition_*/scan_out*]
+
   # Resets
   # rst_n may change at any time and enters only the first stage of the core reset synchronizer.
   # The bound keeps the wire to that stage short.
