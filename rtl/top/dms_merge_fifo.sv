@@ -18,7 +18,7 @@ module dms_merge_fifo #(
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]         storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [DEPTH-1:0]         entry_clk;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
@@ -45,9 +45,13 @@ module dms_merge_fifo #(
     end
   end
 
-  // Storage, one clock gate per entry. A word that passes straight to the
-  // head is written all the same, so both pointers step and stay in line.
+  // Storage, one clock gate and one register per entry. A word that passes
+  // straight to the head is written all the same, so both pointers step and
+  // stay in line. Each entry is a register of its own rather than a word of
+  // an array, so that no tool reads the storage as a memory.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic [WIDTH-1:0] word;
+
     dms_clock_gate u_gate (
       .clk(clk),
       .enable(!reset_n | (write_valid & (write_pointer == POINTER_WIDTH'(entry)))),
@@ -56,8 +60,10 @@ module dms_merge_fifo #(
     );
 
     always_ff @(posedge entry_clk[entry]) begin
-      storage[entry] <= write_data;
+      word <= write_data;
     end
+
+    assign storage[entry] = word;
   end
 
 endmodule
