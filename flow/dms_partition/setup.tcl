@@ -15,8 +15,9 @@ set ::extra_libs {}
 set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL*}
 set ::tap_cell TAPCELL_ASAP7_75t_L
 
-# Outline: 3056 sites wide and 324 rows high, of which 322 hold cells
-set ::die_width 165.024
+# Outline: 3160 sites wide and 324 rows high, of which 322 hold cells, for
+# 53% utilization after the tree and repair
+set ::die_width 170.64
 set ::die_height 87.48
 set ::site asap7sc7p5t
 set ::row_height 0.27
