@@ -12,4 +12,9 @@ repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margi
   -max_utilization $::repair_max_utilization
 repair_timing -setup -setup_margin $::setup_margin -max_utilization $::repair_max_utilization
 
+# Repair rebuilds cones of logic and takes some port buffers into them, and
+# sign-off wants a buffer between every port and its logic, so the ports that
+# lost theirs get one again
+buffer_ports
+
 save_stage repair
