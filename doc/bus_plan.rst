@@ -1,7 +1,7 @@
 Bus plan
 ========
 
-The spine is the 27 um band between the two rows of partitions (y 87.48 to 114.48 um), running from the west block to the east edge. It carries every signal between the top's logic and the partitions except the result chains, which run through the partitions themselves. Every bus flows one way. The weight, tile and command buses, the partitions' reset and the clock flow east from the west block, and the result chains flow west. Every point along the spine carries one copy of each eastbound bus.
+The spine is the 33.48 um band between the two rows of partitions (y 87.48 to 120.96 um), running from the west block to the east edge. It carries every signal between the top's logic and the partitions except the result chains, which run through the partitions themselves. Every bus flows one way. The weight, tile and command buses, the partitions' reset and the clock flow east from the west block, and the result chains flow west. Every point along the spine carries one copy of each eastbound bus.
 
 The positions and lengths below are the plan's, measured on the floorplan in :doc:`spec`. The layout has to confirm the widths, the repeater spacing and the delays.
 

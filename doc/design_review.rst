@@ -58,8 +58,8 @@ First review
    * - 9
      - One delay register at the pair 0/1 boundary put two copies of the weight bus on 175 um of spine, 361 to 437 wires against 416 M4 tracks.
      - serious
-     - A local station at each of pair 0's and pair 1's pin groups, loaded from the trunk as it passes. The spine is about 27 um tall.
-     - Global routing of the top with the stations placed (run r08). With the trunk on M4 the spine at pair 0, where the merge FIFOs stand, overflowed by hundreds of edges, so the trunk runs on M6. Sixteen edges still overflow by one track, so this stays open.
+     - A local station at each of pair 0's and pair 1's pin groups, loaded from the trunk as it passes. The spine was about 27 um tall and is 33.48 um in the outline fixed at RTL freeze.
+     - Global and detailed routing of the top (runs r08 and r10). With the trunk on M4 the spine at pair 0, where the merge FIFOs stand, overflowed by hundreds of edges, so the trunk runs on M6. With the taller spine a few edges stay one track over at global routing, and detailed routing ends with no violation (r10).
    * - 10
      - The decoder windows were one ring larger than the head needs, about 6,800 cycles per batch for nothing.
      - minor
@@ -73,8 +73,8 @@ First review
    * - 12
      - The first outline gave 51% utilization, not 53%.
      - minor
-     - 165.024 x 87.48 um until the synthesized area fixes it at RTL freeze.
-     - The floorplan check (utilization).
+     - 170.64 x 87.48 um, fixed at RTL freeze from the routed area.
+     - The own utilization check on the routed partition, 53.8% (r10).
    * - 13
      - The SRAM pins are on a long side, not a short one.
      - minor

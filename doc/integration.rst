@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-shaoyang-dms is delivered as one hard block, ``dms_top``, of 810.0 x 201.96 um with its long axis east-west. It is meant to sit between the ISP's raw front end to the north and its RGB back end to the south. Inside it are the top's own logic and weight banks at the west end and eight instances of the hardened partition ``dms_partition``. Every signal pin is on the west edge. The block runs on one supply and two clocks, and it needs only its program and the run bit before it takes tiles.
+shaoyang-dms is delivered as one hard block, ``dms_top``, of 832.464 x 208.44 um with its long axis east-west. It is meant to sit between the ISP's raw front end to the north and its RGB back end to the south. Inside it are the top's own logic and weight banks at the west end and eight instances of the hardened partition ``dms_partition``. Every signal pin is on the west edge. The block runs on one supply and two clocks, and it needs only its program and the run bit before it takes tiles.
 
 Hand-off views
 --------------
@@ -31,7 +31,7 @@ The spine buses, their stations and layers are described in :doc:`bus_plan`. ``m
 Pins and edges
 --------------
 
-All signal pins are on the west edge. The north, south and east edges carry none. The plan puts the tile stream on the northern part of the west edge and the output stream on the southern part, following the front end and the back end, with the clocks, resets, register port and test pins between them near the spine. The LEF gives each pin's layer and position.
+All signal pins are on the west edge. The north, south and east edges carry none. The pins stand in one group between the weight banks, at the spine's height (y 90 to 118 um): the tile stream at the group's north end and the output stream at its south end, following the front end and the back end, with the clocks, resets, register port and test pins between them. The LEF gives each pin's layer and position.
 
 Every port is launched and sampled on the rising edge of its clock. The tile stream, the output stream and scan chains 0 to 9 belong to ``clk``, and the register port and scan chain 10 to ``reg_clk``. The two resets are asynchronous, and ``test_mode`` is static.
 

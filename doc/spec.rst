@@ -312,20 +312,20 @@ The strip sits between the ISP's raw front end to the north and its RGB back end
      - position (um)
      - contents
    * - strip
-     - 810.0 x 201.96
+     - 832.464 x 208.44
      - origin at 0, 0
      - everything below
    * - west block
-     - 108.0 x 201.96
+     - 108.0 x 208.44
      - x 0 to 108.0
      - four weight banks, sequencer, dispatcher, merge, register port, reset synchronizers
    * - partition
-     - 165.024 x 87.48
-     - origins at x = 117.936 + 174.96 p for pair p, south row at y = 0 in MX, north row at y = 114.48 in R0
+     - 170.64 x 87.48
+     - origins at x = 117.936 + 180.576 p for pair p, south row at y = 0 in MX, north row at y = 120.96 in R0
      - ``u_partition_0`` to ``u_partition_7``, even numbers in the north row
    * - spine
-     - 27.0 tall, full length
-     - y 87.48 to 114.48
+     - 33.48 tall, full length
+     - y 87.48 to 120.96
      - stations, repeaters, ties, clock trunk
    * - channels
      - 9.936 wide
@@ -333,24 +333,24 @@ The strip sits between the ISP's raw front end to the north and its RGB back end
      - top wiring between the west block and pair 0 and between pairs, and the merge input registers west of pair 0
    * - east margin
      - 2.16 wide
-     - x 807.84 to 810.0
+     - x 830.304 to 832.464
      - the tie cells of the chain inputs of ``u_partition_6`` and ``u_partition_7``
 
-The partition's size follows from its contents. At 0.13 um2 per standard cell, 26,000 cells take about 3,380 um2. Its seven macros take 4,213 um2 (five of 702.24 and two of 351.12). At 53% utilization, counted as (standard cells + macros) over the outline, that asks for about 14,330 um2. The outline is 165.024 x 87.48 um = 14,436 um2, which gives 52.6%. The width is 382 steps of 0.432 um, the least common multiple of the 0.054 um site and the 0.048 um M5 pitch. The height is 324 rows of 0.27 um, an even number, so that a mirrored copy starts and ends on the same rail as an unmirrored one. The outline is fixed from the synthesized area at RTL freeze, and 52.6% is the plan's estimate until then.
+The partition's size follows from its contents, and it was fixed from the routed area at RTL freeze. The plan started from 0.13 um2 per standard cell: 26,000 cells take about 3,380 um2, and the seven macros 4,213 um2 (five of 702.24 and two of 351.12). At 53% utilization, counted as (standard cells + macros) over the outline, that asked for about 14,330 um2, and the first outline was 165.024 x 87.48 um. Routed at that size, the partition held 3,692.7 um2 of cells, the tree, taps and repair buffers included, so 7,906 um2 in all, which is 55.6%. At 53% that asks for 14,917 um2, and at the same height for a width of 170.52 um, which rounds up to 395 steps of 0.432 um, 170.64 um. The outline is therefore 170.64 x 87.48 um = 14,927.6 um2. The step of 0.432 um is the least common multiple of the 0.054 um site and the 0.048 um M5 pitch. The height is 324 rows of 0.27 um, an even number, so that a mirrored copy starts and ends on the same rail as an unmirrored one. The partition routed at this size holds 8,029 um2, which is 53.8% (run r10).
 
-The strip's height is two partitions and the spine, 2 x 87.48 + 27.0 = 201.96 um. Its length is the west block, four partitions, four channels and the east margin, 108.0 + 4 x 165.024 + 4 x 9.936 + 2.16 = 810.0 um. That is 4.0:1. The spine's 27 um is what a 4:1 outline leaves between the rows, and it holds one copy of every bus (see :doc:`bus_plan`). The channels are 23 steps of 0.432 um, within the 10 um limit. The chain inputs of partitions 6 and 7 sit on those partitions' east edges, and without the margin they would lie on the strip's outline, where the top's router cannot reach them. The margin of 2.16 um keeps a column of rows beside them for their tie cells. It is 5 steps of 0.432 um and comes out of the west block, so every partition origin stays on the 0.432 um grid and the strip stays 810.0 um long.
+The strip's length is the west block, four partitions, four channels and the east margin, 108.0 + 4 x 170.64 + 4 x 9.936 + 2.16 = 832.464 um. Its height is two partitions and the spine. A 4:1 outline leaves about 33 um between the rows, and the spine takes 33.48 um of that, a multiple of 2.16 um above the south row, so that the north row's origin lies on the rows and on the M4 tracks. The strip is then 832.464 x 208.44 um, which is 3.99:1 and a die of 173,519 um2. The spine holds one copy of every bus (see :doc:`bus_plan`). The channels are 23 steps of 0.432 um, within the 10 um limit. The chain inputs of partitions 6 and 7 sit on those partitions' east edges, and without the margin they would lie on the strip's outline, where the top's router cannot reach them. The margin of 2.16 um keeps a column of rows beside them for their tie cells. It is 5 steps of 0.432 um and comes out of the west block, so every partition origin stays on the 0.432 um grid.
 
 Every partition pin must land on a track of the top. The chain pins are on M4, whose horizontal tracks lie at y = 0.012 + 0.048 k, and the spine-edge pins on M5, whose vertical tracks lie at x = 0.012 + 0.048 k, in the partition and in the top alike.
 
 - Along x, every origin is a multiple of 0.432 um and therefore of 0.048 um, and neither R0 nor MX moves the pins in x. The M5 pins of both rows land on track, and a north pin stands directly above its south twin.
-- The north row stands in R0 at y = 114.48 = 2,385 x 0.048, so its M4 pins land on track.
+- The north row stands in R0 at y = 120.96 = 2,520 x 0.048, so its M4 pins land on track.
 - The south row stands in MX at y = 0, which puts a pin at local y on 87.48 - y. With 87.48 = 1,822 x 0.048 + 0.024, a pin at 0.012 + 0.048 k lands at 0.012 + 0.048 (1,822 - k), which is again a track.
 
 A chain output leaves on the same track as the matching input on the other side, so every chain wire crosses a channel straight.
 
-Inside a partition the seven SRAMs stand in one row along the outer long edge, away from the spine. Each macro has all its pins on M4 along one 42 um side, so the macros stand in pairs back to back (R0 and MY), and neighbouring pairs face each other across pin channels of about 10 um. The output buffer faces the west edge, where the result hop register sits. The row is about 148 um long. The lanes, requantizer and control fill the band of about 44 um between the SRAM row and the spine edge, where the spine pins arrive in one group at the middle of the edge. SRAM read data is registered beside the macro pins before it travels to the lanes. The chain input crosses the partition from the east edge to reach the hop register. The standard cells take about a third of the area left beside the macros.
+Inside a partition the seven SRAMs stand in one row along the outer long edge, away from the spine. Each macro has all its pins on M4 along one 42 um side, so the macros stand in pairs back to back (R0 and MY), and neighbouring pairs face each other across pin channels of about 10 um. The output buffer faces the west edge, where the result hop register sits. The row is about 149 um long, and the 21 um east of it hold logic. The lanes, requantizer and control fill the band of about 44 um between the SRAM row and the spine edge, where the spine pins arrive in one group at the middle of the edge. SRAM read data is registered beside the macro pins before it travels to the lanes. The chain input crosses the partition from the east edge to reach the hop register. The standard cells take about a third of the area left beside the macros.
 
-In the west block the four banks form two mirrored pairs, one north and one south of the spine, with their 84 um pin sides facing a vertical channel that opens onto the spine. The sequencer's output registers sit in that channel beside the pins. The port logic takes the column along the west edge, with the tile stream toward the north and the output stream toward the south, following the front end and back end.
+In the west block the four banks form two mirrored pairs, one north and one south of the spine, with their 84 um pin sides facing a vertical channel that opens onto the spine. The sequencer's output registers sit in that channel beside the pins. Every port sits on the west edge between the banks, at the spine's height: the tile stream at the north end of the group, the output stream at its south end, following the front end and back end, and the register port, clocks, resets and test pins between them. The reset synchronizers keep to a column along the west edge. The register port is placed where its wires lead, because its bank data registers feed the core with some 260 wires, which overflowed the global routes at the column's east side while it was fenced in with them.
 
 Partitions route signals on M1 to M5 and the top on M1 to M7. The spine buses run on M6 in the spine and drop onto the partitions' pins on M5 (see "Layers and widths" in :doc:`bus_plan`). M8 and M9 carry the top's power mesh.
 
@@ -507,7 +507,7 @@ Targets
      - synthesis
    * - partition utilization
      - 53%, fixed at RTL freeze
-     - 52.6% (estimate)
+     - 53.8% routed (r10)
      - floorplan check
    * - channels between partitions
      - at most 10 um

@@ -43,7 +43,7 @@ foreach inst [insts_of_master dms_partition] {
 # facing a vertical channel that opens onto the spine. Port logic keeps the
 # column west of them.
 set port_column 24.0
-set bank_channel 12.096
+set bank_channel 12.96
 set bank [find_macro *u_weight_bank_0*]
 set bank_width [microns [[$bank getMaster] getWidth]]
 set bank_height [microns [[$bank getMaster] getHeight]]
@@ -92,15 +92,20 @@ foreach {name centre} [list \
   fence_instances station_$name u_station_$name $box
 }
 
-# Port logic column: the register port and both reset synchronizers keep
-# beside the west edge
+# Port logic column: both reset synchronizers keep beside the west edge. The
+# register port is left to the placer, because its bank data registers feed
+# the core with some 260 wires, which overflowed the column's east side when
+# it was fenced in too.
 set column_east [expr {$port_column - $::macro_halo}]
-fence_instances port_column {u_register_port u_core_reset_sync u_register_reset_sync} \
+fence_instances port_column {u_core_reset_sync u_register_reset_sync} \
   [list 0 $::row_height $column_east [expr {$::die_height - $::row_height}]]
 
-# Ports on M4 along the west edge: the tile stream toward the north, where the
-# raw front end is, the output stream toward the south, and the register
-# port, clocks, resets and test in between, beside the spine
+# Ports on M4 along the west edge, all of them between the banks, at the
+# spine's height: the tile stream to the north, where the raw front end is,
+# the output stream to the south, and the register port, clocks, resets and
+# test in between. Streams placed further out, beside the banks, had to come
+# back to this gap, and their wires and the port logic's overflowed the
+# global routes along the port column's east side.
 set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
 set middle_ports [bus_list {
   reg_rdata reg_ack reg_wdata reg_addr reg_write reg_req reg_rst_n reg_clk
@@ -108,11 +113,14 @@ set middle_ports [bus_list {
 }]
 set tile_ports [bus_list {raw_ready raw_valid raw_first raw_last raw_data}]
 set output_ports [bus_list {rgb_data rgb_last rgb_valid rgb_ready}]
-set middle_start [expr {$spine_centre - [llength $middle_ports] * 0.096 / 2}]
+set port_pitch 0.096
+set middle_start [expr {$spine_centre - [llength $middle_ports] * $port_pitch / 2}]
+set middle_end [expr {$middle_start + [llength $middle_ports] * $port_pitch}]
+set group_gap 1.0
 foreach {ports start} [list \
   $middle_ports $middle_start \
-  $tile_ports [expr {$spine_top + 30.0}] \
-  $output_ports [expr {$spine_bottom - 30.0 - [llength $output_ports] * 0.096}] \
+  $tile_ports [expr {$middle_end + $group_gap}] \
+  $output_ports [expr {$middle_start - $group_gap - [llength $output_ports] * $port_pitch}] \
 ] {
   foreach port $ports track [free_tracks M4 y $start [llength $ports] 2 {} 0] {
     place_edge_pin $port M4 west $track 0.192

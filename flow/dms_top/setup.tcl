@@ -15,8 +15,9 @@ set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL*}
 set ::tap_cell TAPCELL_ASAP7_75t_L
 
 # Outline: the west block, a channel, four partition pairs with channels
-# between them, and a margin at the east edge. The spine height puts the north
-# row's origin on the M4 tracks, as the south row's already is.
+# between them, and a margin at the east edge. The spine takes what a 4:1
+# outline leaves between the rows, in steps of 2.16 um, which keep the north
+# row's origin on the M4 tracks and on the rows, as the south row's already is.
 # The east margin leaves the router room to reach the chain inputs of
 # partitions 6 and 7 for their ties. It is five steps of 0.432 um, taken from
 # the west block, so every partition origin stays on that grid.
@@ -25,8 +26,8 @@ set ::row_height 0.27
 set ::west_block_width 108.0
 set ::channel_width 9.936
 set ::east_margin 2.16
-set ::spine_height 27.0
-set ::partition_width 165.024
+set ::spine_height 33.48
+set ::partition_width 170.64
 set ::partition_height 87.48
 set ::die_width [expr {$::west_block_width + 4 * ($::channel_width + $::partition_width) + $::east_margin}]
 set ::die_height [expr {2 * $::partition_height + $::spine_height}]
