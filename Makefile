@@ -136,15 +136,20 @@ handoff: final-partition final-top
 signoff: final-partition
 	signoff run signoff/dms_partition.toml -j 4
 	$(MAKE) final-top
+	python3 scripts/power_sources.py --check $(BUILD)/dms_top/power/bumps.txt signoff/dms_top.toml
 	signoff run signoff/dms_top.toml -j 4
 	$(MAKE) own-checks
+
+# The top's feed points in its sign-off configuration, from the power stage
+power-sources: $(BUILD)/dms_top/power/dms_top.odb
+	python3 scripts/power_sources.py $(BUILD)/dms_top/power/bumps.txt signoff/dms_top.toml
 
 # Small copies of the layout pictures for runs/
 pictures: images
 	convert $(BUILD)/dms_partition/dms_partition.png -resize 800x -colors 32 -strip runs/dms_partition_placed.png
 	convert $(BUILD)/dms_top/dms_top.png -resize 900x -colors 32 -strip runs/dms_top_placed.png
 
-.PHONY: model-check unit flow-partition pictures handoff signoff
+.PHONY: model-check unit flow-partition pictures handoff signoff power-sources
 
 # What CI runs on every landing. Each step prints its own verdict, and the last line counts them.
 CHECK_STEPS := model-check unit signoff-design flow-partition equivalence-placed early check-floorplan-dms_partition

@@ -85,6 +85,8 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 
 # Supply fed at the bump array: a 40 um grid of bumps, the nets in a checkerboard. Each bump lands on the
 # M9 straps of its net under a 16 um pad, given as three points along each strap: the pad's middle and ends.
+# The two lists are generated: 'make power-sources' writes them from the power stage's bump list
+# (scripts/power_sources.py), and 'make signoff' stops if they differ from it.
 [power]
 sources.VDD = [
   ["M9", 16.0, 12.0], ["M9", 16.0, 20.0], ["M9", 16.0, 28.0], ["M9", 22.0, 12.0], ["M9", 22.0, 20.0], ["M9", 22.0, 28.0],
@@ -153,6 +155,11 @@ sources.VDD = [
   ["M9", 772.0, 52.0], ["M9", 772.0, 60.0], ["M9", 772.0, 68.0], ["M9", 778.0, 52.0], ["M9", 778.0, 60.0], ["M9", 778.0, 68.0],
   ["M9", 784.0, 52.0], ["M9", 784.0, 60.0], ["M9", 784.0, 68.0], ["M9", 772.0, 132.0], ["M9", 772.0, 140.0], ["M9", 772.0, 148.0],
   ["M9", 778.0, 132.0], ["M9", 778.0, 140.0], ["M9", 778.0, 148.0], ["M9", 784.0, 132.0], ["M9", 784.0, 140.0], ["M9", 784.0, 148.0],
+  ["M9", 814.0, 12.0], ["M9", 814.0, 20.0], ["M9", 814.0, 28.0], ["M9", 820.0, 12.0], ["M9", 820.0, 20.0], ["M9", 820.0, 28.0],
+  ["M9", 826.0, 12.0], ["M9", 826.0, 20.0], ["M9", 826.0, 28.0], ["M9", 814.0, 92.0], ["M9", 814.0, 100.0], ["M9", 814.0, 108.0],
+  ["M9", 820.0, 92.0], ["M9", 820.0, 100.0], ["M9", 820.0, 108.0], ["M9", 826.0, 92.0], ["M9", 826.0, 100.0], ["M9", 826.0, 108.0],
+  ["M9", 814.0, 172.0], ["M9", 814.0, 180.0], ["M9", 814.0, 188.0], ["M9", 820.0, 172.0], ["M9", 820.0, 180.0], ["M9", 820.0, 188.0],
+  ["M9", 826.0, 172.0], ["M9", 826.0, 180.0], ["M9", 826.0, 188.0],
 ]
 sources.VSS = [
   ["M9", 13.0, 52.0], ["M9", 13.0, 60.0], ["M9", 13.0, 68.0], ["M9", 19.0, 52.0], ["M9", 19.0, 60.0], ["M9", 19.0, 68.0],
@@ -222,5 +229,7 @@ sources.VSS = [
   ["M9", 787.0, 12.0], ["M9", 787.0, 20.0], ["M9", 787.0, 28.0], ["M9", 775.0, 92.0], ["M9", 775.0, 100.0], ["M9", 775.0, 108.0],
   ["M9", 781.0, 92.0], ["M9", 781.0, 100.0], ["M9", 781.0, 108.0], ["M9", 787.0, 92.0], ["M9", 787.0, 100.0], ["M9", 787.0, 108.0],
   ["M9", 775.0, 172.0], ["M9", 775.0, 180.0], ["M9", 775.0, 188.0], ["M9", 781.0, 172.0], ["M9", 781.0, 180.0], ["M9", 781.0, 188.0],
-  ["M9", 787.0, 172.0], ["M9", 787.0, 180.0], ["M9", 787.0, 188.0],
+  ["M9", 787.0, 172.0], ["M9", 787.0, 180.0], ["M9", 787.0, 188.0], ["M9", 817.0, 52.0], ["M9", 817.0, 60.0], ["M9", 817.0, 68.0],
+  ["M9", 823.0, 52.0], ["M9", 823.0, 60.0], ["M9", 823.0, 68.0], ["M9", 817.0, 132.0], ["M9", 817.0, 140.0], ["M9", 817.0, 148.0],
+  ["M9", 823.0, 132.0], ["M9", 823.0, 140.0], ["M9", 823.0, 148.0],
 ]
