@@ -280,6 +280,17 @@ module dms_tb;
              name, u_source.beat_count, u_source.tile_count, u_source.batch_count, u_sink.beat_count);
   endtask
 
+  // A batch may wait for the one before it, and that one for the drain of
+  // the one before it, so the watchdog allows three bounds of the program's
+  // batch. It never allows more than the limit that holds before a program.
+  task automatic load_program(input string name);
+    realtime limit_ns;
+    u_host.load_program(case_directory(name));
+    limit_ns = 3.0 * real'(u_host.batch_cycle_bound()) * clock_period_ns;
+    u_monitor.stall_limit_ns = (limit_ns < STALL_LIMIT_NS) ? limit_ns : STALL_LIMIT_NS;
+    $display("watchdog at %0.0f ns without a transfer", u_monitor.stall_limit_ns);
+  endtask
+
   // Call at a rising clk edge
   task automatic stream_case(input int gap_percent);
     u_source.start(0, u_source.beat_count, gap_percent);
@@ -301,7 +312,7 @@ module dms_tb;
   // other without a reset.
   task automatic run_case(input string name, input int ready_percent, input int gap_percent);
     load_case(name);
-    u_host.load_program(case_directory(name));
+    load_program(name);
     u_host.write(CONTROL, 32'd1);
     @(posedge clk);
     u_sink.ready_percent = ready_percent;
@@ -412,7 +423,7 @@ module dms_tb;
     u_sink.ready_percent = 100;
     @(posedge clk);
     stream_case(0);
-    u_host.load_program(case_directory("stock_workload"));
+    load_program("stock_workload");
     u_host.write(CONTROL, 32'd1);
     $display("FIGURE activity_start_ns %0d", longint'($realtime));
     finish_frames("workload");
@@ -506,7 +517,7 @@ module dms_tb;
     u_host.expect_read(STATUS, 32'd0, '1, "STATUS after a write");
 
     // Program, then read-back, once with address bits above 9 set
-    u_host.load_program(case_directory("short_program"));
+    load_program("short_program");
     target = 0;
     for (int i = 0; i < u_host.word_count; i++) begin
       if (int'(u_host.word_list[i]) < DESCRIPTOR_BASE && int'(u_host.word_list[i]) > target) begin
@@ -626,7 +637,7 @@ module dms_tb;
     wait_check = 0;
     power_on_reset(20, 5);
     load_case("short_program");
-    u_host.load_program(case_directory("short_program"));
+    load_program("short_program");
     u_host.write(CONTROL, 32'd1);
     u_sink.ready_percent = 100;
 
@@ -710,7 +721,7 @@ module dms_tb;
 
     power_on_reset(20, 5);
     load_case("short_program");
-    u_host.load_program(case_directory("short_program"));
+    load_program("short_program");
     spare = spare_word();
 
     // Tile traffic goes on through the sweeps
@@ -910,7 +921,7 @@ module dms_tb;
     // Then a whole short run
     load_case("short_program");
     u_sink.ready_percent = 100;
-    u_host.load_program(case_directory("short_program"));
+    load_program("short_program");
     u_host.write(CONTROL, 32'd1);
     @(posedge clk);
     stream_case(0);

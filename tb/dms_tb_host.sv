@@ -167,6 +167,26 @@ module dms_tb_host
     $display("%0.3f ns: program of %s loaded, %0d words", $realtime, directory, word_count);
   endtask
 
+  // Cycles of one batch if every position group held a single position, a
+  // bound on the schedule of the loaded program
+  function automatic longint batch_cycle_bound();
+    longint cycles;
+    cycles = 0;
+    for (int layer = 0; layer < MAX_LAYERS; layer++) begin
+      logic [255:0] word;
+      longint beats;
+      longint size;
+      word = bank[DESCRIPTOR_BASE + layer];
+      beats = longint'(word[22:20]) * (word[23] ? 9 : 1) * (longint'(word[8:3]) + longint'(word[15:11])) / 2;
+      size = longint'(word[36:32]);
+      cycles += 2 * beats * size * size + 2 * (1 + longint'(word[22:20])) + LAYER_GAP_LIMIT;
+      if (word[150]) begin
+        break;
+      end
+    end
+    return cycles;
+  endfunction
+
   function automatic bit program_uses(input int address);
     for (int i = 0; i < word_count; i++) begin
       if (int'(word_list[i]) == address) begin

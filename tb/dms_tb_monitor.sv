@@ -35,7 +35,7 @@ module dms_tb_monitor
 
   realtime core_reset_end_time = 0.0;
   realtime last_progress_time = 0.0;
-  realtime stall_limit_ns = 200000.0;
+  realtime stall_limit_ns = STALL_LIMIT_NS;
 
   bit output_pending = 0;
   logic [63:0] pending_data = '0;

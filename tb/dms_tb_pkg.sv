@@ -29,11 +29,19 @@ package dms_tb_pkg;
   // command and the port's skid buffer
   localparam int TILE_WAIT_LIMIT = 16;
 
+  // Program limits. The gap limit covers the idle cycles that the weight
+  // bus leaves around each layer.
+  localparam int MAX_LAYERS = 16;
+  localparam int LAYER_GAP_LIMIT = 128;
+
   // Case files
   localparam int RAW_LIMIT = 16384;
   localparam int RGB_LIMIT = 8192;
   localparam int BATCH_LIMIT = 512;
   localparam logic [11:0] WORD_LIST_END = 12'hFFF;
+
+  // Longest time without a transfer or a register acknowledge
+  localparam realtime STALL_LIMIT_NS = 200000.0;
 
   // Minimum reset lengths
   localparam int CORE_RESET_CYCLES = 16;
