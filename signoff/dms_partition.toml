@@ -63,6 +63,16 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 name = "fakeram7_256x256"
 model = ["rtl/models/fakeram7_256x256.sv"]
 
+# The partition alone at its pins, with random values on every bus while its valid is 0
+[[extra_bench]]
+top = "dms_partition_tb"
+files = ["tb/dms_tb_pkg.sv", "tb/dms_partition_tb.sv"]
+plusargs = [
+  "+case=single_tile +partition=3",
+  "+case=short_partial +partition=6 +reset_cycle=1500 +seed=2",
+  "+case=overflow_dec2a +partition=1 +seed=3",
+]
+
 [[crossing]]
 scheme = "static"
 from = ["partition_id"]
