@@ -118,7 +118,13 @@ if {$mode eq "shift"} {
   # The partitions' views time their scan flops' scan inputs, which carry nothing here. scan_en is
   # held at 0 in this mode and every scan flop's scan enable is on scan_en (the floorplan check's
   # scan_enable item counts them), so no scan input reaches a register. Shift times these paths at 4 ns.
-  set_false_path -setup -to [get_pins u_partition_*/scan_in*]
+  # In flat timing the partitions are modules, whose pins no path ends at, so
+  # the same paths are named through them there.
+  if {[get_property [lindex [get_cells u_partition_*] 0] is_hierarchical]} {
+    set_false_path -setup -through [get_pins u_partition_*/scan_in*]
+  } else {
+    set_false_path -setup -to [get_pins u_partition_*/scan_in*]
+  }
   # Each partition's scan outputs drive only the next partition's scan inputs or the scan_out ports,
   # which the tester reads in shift alone, so the paths out of them carry nothing here either.
   set_false_path -setup -through [get_pins u_partition_*/scan_out*]

@@ -89,8 +89,11 @@ if {$parasitics eq "extracted"} {
 
 # Constraints of the top in this mode, with the clock trees as built, or
 # ideal clocks for a netlist that has no tree yet
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find only once they are told that the trees are built.
 set ::env(SIGNOFF_MODE) $mode
 cd $root
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
 read_sdc constraints/dms_top.sdc
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
@@ -100,17 +103,43 @@ if {$clocks eq "propagated"} {
 set failed 0
 if {$parasitics eq "extracted"} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  puts $annotation
+  puts [join [lrange [split $annotation "\n"] 0 24] "\n"]
+  # A driver whose net has no load needs no parasitics: the adders' unused
+  # outputs are such drivers, and extraction writes no net for them
   set unannotated 0
+  set dangling 0
   set counts 0
+  set listing 0
   foreach line [split $annotation "\n"] {
-    if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers} [string trim $line] -> count]} {
-      set unannotated [expr {$unannotated + $count}]
+    set line [string trim $line]
+    if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers} $line -> count]} {
       incr counts
+      set listing 1
+      continue
+    }
+    if {!$listing || $line eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $line]
+    if {[llength $pin] != 1} {
+      puts "FAIL flat_timing: cannot find the unannotated driver $line"
+      exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {[llength $net] == 1} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input" -leaf]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads > 0} {
+      incr unannotated
+    } else {
+      incr dangling
     }
   }
+  puts "flat_timing: $dangling unannotated drivers without loads, $unannotated with loads"
   if {$counts != 2} {
     puts "FAIL flat_timing: the annotation report could not be read"
     exit 1
