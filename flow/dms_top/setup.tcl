@@ -10,6 +10,11 @@ set ::macro_masters {fakeram7_256x256}
 set ::partition_views [flow_setting FLOW_PARTITION_VIEWS [file join $::flow_root build dms_partition views]]
 set ::extra_lefs [list [file join $::partition_views dms_partition.lef]]
 set ::extra_libs [list [file join $::partition_views dms_partition_$::corner.lib]]
+# Each corner of a session takes the partition's view of that corner
+set ::corner_extra_libs [dict create]
+foreach view_corner {slow typical fast} {
+  dict set ::corner_extra_libs $view_corner [list [file join $::partition_views dms_partition_$view_corner.lib]]
+}
 
 set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL*}
 set ::tap_cell TAPCELL_ASAP7_75t_L
@@ -83,3 +88,9 @@ set ::sync_first_stage *stage_1*
 # Picture: the top's cells are too small to see at its size, so it shows
 # their density
 set ::image_density_map 1
+
+# Global routing of the top stalls with some edges a track over the reserve
+# and none short of tracks, in the gcell rows that the partitions' spine
+# edges cut in half, where they move about with every change of placement.
+# The detailed router cleared 42 such markers without a violation (r10).
+set ::route_overflow_limit 60
