@@ -50,6 +50,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
+# Flat timing of the strip names the registers that the top's own timing
+# counts from, since its mean would take in the partitions' registers too.
+if {[info exists ::port_reference_pins]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins clk]]]
+  set register [list -clock reg_clk -reference_pin [get_pins [dict get $::port_reference_pins reg_clk]]]
+}
 
 set tile_inputs [get_ports {raw_valid raw_data* raw_first raw_last}]
 set tile_outputs [get_ports raw_ready]
@@ -85,6 +91,11 @@ if {$mode eq "shift"} {
   set_false_path -from [get_ports rst_n] -to [get_ports {raw_ready rgb_valid}]
   # The same for the register port reset and its acknowledge.
   set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+  # In shift every flip-flop loads its scan input, since scan_en is held at 1 and every scan enable
+  # is on scan_en (the floorplan check's scan_enable item counts them), and every clock gate is held
+  # open by its test enable. The reset pins therefore reach no input that a register loads, and
+  # their paths to the registers' functional inputs carry no hold requirement.
+  set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 } else {
   # Tile stream
   set_input_delay {*}$core -max 355 $tile_inputs
@@ -120,7 +131,7 @@ if {$mode eq "shift"} {
   # scan_enable item counts them), so no scan input reaches a register. Shift times these paths at 4 ns.
   # In flat timing the partitions are modules, whose pins no path ends at, so
   # the same paths are named through them there.
-  if {[get_property [lindex [get_cells u_partition_*] 0] is_hierarchical]} {
+  if {[get_property [get_cells u_partition_0] is_hierarchical]} {
     set_false_path -setup -through [get_pins u_partition_*/scan_in*]
   } else {
     set_false_path -setup -to [get_pins u_partition_*/scan_in*]

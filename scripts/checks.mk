@@ -159,12 +159,17 @@ check-flat-timing:
 	for mode in func shift; do \
 	  for corner in slow:SS fast:FF; do \
 	    name=$${corner%%:*}; code=$${corner##*:}; log=$(OWN_CHECKS)/flat/$${mode}_$$name.log; \
-	    FLAT_ROOT=$(CURDIR) FLAT_MODE=$$mode FLAT_CORNER=$$name FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    export FLAT_ROOT=$(CURDIR) FLAT_MODE=$$mode FLAT_CORNER=$$name FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	      FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	      FLAT_PARTITION_LEF=$(PARTITION_VIEWS)/dms_partition.lef FLAT_PARTITION_LIBERTY=$(PARTITION_VIEWS)/dms_partition_$$name.lib \
 	      FLAT_PARTITION_SPEF=$$(echo $(FLAT_PARTITION_SPEF) | sed "s/LIBCORNER/$$code/; s/CORNER/$$name/") \
-	      FLAT_TOP_SPEF=$$(echo $(FLAT_TOP_SPEF) | sed "s/LIBCORNER/$$code/; s/CORNER/$$name/") \
+	      FLAT_TOP_SPEF=$$(echo $(FLAT_TOP_SPEF) | sed "s/LIBCORNER/$$code/; s/CORNER/$$name/"); \
+	    FLAT_VIEW=top timeout $(OWN_TIMEOUT) $(OPENROAD_EXE) -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $$log.top 2>&1; \
+	    references=$$(sed -n 's/^reference \(clk\|reg_clk\) /\1 /p' $$log.top | tr '\n' ' '); \
+	    FLAT_VIEW=flat FLAT_REFERENCES="$$references" \
 	      timeout $(OWN_TIMEOUT) $(OPENROAD_EXE) -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
+	    grep -E "^FAIL" $$log.top; \
 	    if [ $$status -eq 124 ]; then echo "FAIL flat_timing $$mode $$name: timed out after $(OWN_TIMEOUT) s"; fi; \
 	    grep -E "^(PASS|FAIL)" $$log; \
 	    if grep -E "WARNING STA-[0-9]+\].* not found" $$log; then status=1; fi; \

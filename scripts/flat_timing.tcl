@@ -22,6 +22,15 @@ set corner [setting FLAT_CORNER]
 set partition_netlist [need_file [setting FLAT_PARTITION_NETLIST]]
 set top_netlist [need_file [setting FLAT_TOP_NETLIST]]
 set parasitics [setting FLAT_PARASITICS]
+# The top view reads the partitions as their timing views, as the top's own
+# sign-off does, and only prints the registers that the port budgets count
+# from. The flat run then takes the same ones, so that both views time the
+# strip's ports alike.
+set view [setting FLAT_VIEW]
+if {$view ni {top flat}} {
+  puts "FAIL flat_timing: FLAT_VIEW must be top or flat, not $view"
+  exit 1
+}
 set clocks [setting FLAT_CLOCKS]
 if {$clocks ni {propagated ideal}} {
   puts "FAIL flat_timing: FLAT_CLOCKS must be propagated or ideal, not $clocks"
@@ -64,6 +73,29 @@ foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_256x32} {
   read_liberty [need_file [file join $platform lib NLDM $macro.lib]]
 }
 
+if {$view eq "top"} {
+  read_lef [need_file [setting FLAT_PARTITION_LEF]]
+  read_liberty [need_file [setting FLAT_PARTITION_LIBERTY]]
+  read_verilog $top_netlist
+  link_design dms_top
+  if {$parasitics eq "extracted"} {
+    read_spef $top_spef
+  }
+  set ::env(SIGNOFF_MODE) $mode
+  cd $root
+  set ::clock_tree_built [expr {$clocks eq "propagated"}]
+  read_sdc constraints/dms_top.sdc
+  foreach clock {clk reg_clk} {
+    set reference [at_mean_arrival $clock]
+    if {[lindex $reference end-1] ne "-reference_pin"} {
+      puts "FAIL flat_timing: no reference register for $clock in the top view"
+      exit 1
+    }
+    puts "reference $clock [get_full_name [lindex $reference end]]"
+  }
+  exit 0
+}
+
 # Netlists, the partition first so that the top links to its gates. The
 # hierarchy is kept, so that each partition's parasitics can be read at its
 # instance.
@@ -94,6 +126,11 @@ if {$parasitics eq "extracted"} {
 set ::env(SIGNOFF_MODE) $mode
 cd $root
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+set ::port_reference_pins [setting FLAT_REFERENCES]
+if {[llength $::port_reference_pins] != 4} {
+  puts "FAIL flat_timing: FLAT_REFERENCES must name the reference register of clk and of reg_clk"
+  exit 1
+}
 read_sdc constraints/dms_top.sdc
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
@@ -130,7 +167,11 @@ if {$parasitics eq "extracted"} {
     set net [get_nets -quiet -of_objects $pin]
     set loads 0
     if {[llength $net] == 1} {
-      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input" -leaf]]
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![get_property $load is_hierarchical]} {
+          incr loads
+        }
+      }
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     }
     if {$loads > 0} {
