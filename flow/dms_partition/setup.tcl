@@ -51,10 +51,16 @@ set ::pin_rules {
   {* bottom M5}
 }
 
-# Supply straps on M5, which are also the partition's supply pins
+# Supply straps on M5, which are also the partition's supply pins. At a pitch
+# of 5.4 um a pin channel can hold one strap of a net, 4.7 um from its far
+# side, and a clock buffer there dropped 0.97% along its M1 and M2 rails. The
+# pitch of 2.16 um is five steps of 0.432 um and leaves the last pair 1.4 um
+# from the east edge, clear of the chain inputs, where a pitch of 2.7 um put
+# a strap on the edge. The straps take a fifth of the M5 tracks, which the
+# routes used to 9%.
 set ::strap_width 0.12
 set ::strap_spacing 0.072
-set ::strap_pitch 5.4
+set ::strap_pitch 2.16
 set ::strap_offset 0.3
 set ::layer_resistance {}
 
