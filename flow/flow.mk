@@ -24,10 +24,11 @@ route-top: $(BUILD)/dms_top/route/dms_top.odb
 final-top: $(BUILD)/dms_top/final/dms_top.gds
 images: $(BUILD)/dms_partition/dms_partition.png $(BUILD)/dms_top/dms_top.png
 
-# One stage of one design
+# One stage of one design. Every stage reads the constraints, so each stage's
+# stamp holds them.
 # $(call flow_stage,DESIGN,NETLIST,STAGE,INPUTS,ENV)
 define flow_stage
-$(call stamp,$(BUILD)/$(1)/$(3).inputs,$(4) flow/stages/$(3).tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIBS) $(wildcard $(FLOW_HOOKS)/*.tcl))
+$(call stamp,$(BUILD)/$(1)/$(3).inputs,$(4) flow/stages/$(3).tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(FLOW_LIBS) $(wildcard $(FLOW_HOOKS)/*.tcl))
 $(BUILD)/$(1)/$(3)/$(1).odb: $(BUILD)/$(1)/$(3).inputs
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/$(1) FLOW_DESIGN=$(1) FLOW_NETLIST=$(2) FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(5) \
