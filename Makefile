@@ -111,10 +111,10 @@ early-partition: $(BUILD)/dms_partition/place/dms_partition.odb
 early-top: $(TOP_NETLIST)
 	signoff run signoff/dms_top.toml -j 4 --early $(TOP_EARLY)
 
-# Sources, testbench and mutants against the sign-off configurations
+# Sources, testbench, mutants and, from RTL freeze on, coverage against the sign-off configurations
 signoff-design:
-	signoff run signoff/dms_partition.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/dms_partition.design
-	signoff run signoff/dms_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/dms_top.design
+	signoff run signoff/dms_partition.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/dms_partition.design
+	signoff run signoff/dms_top.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/dms_top.design
 
 # Reference model self-checks and the unit benches of both levels
 model-check:
