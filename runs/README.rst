@@ -86,6 +86,26 @@ One row for each run that decided something, newest last. Timing is at the slow 
      -
      -
      - :doc:`r09_top_scan_exception_trial`
+   * - r10
+     - dms_partition
+     - GDS, outline 170.64 x 87.48 um
+     - +16.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 8,018 (53.7%)
+     - :doc:`r10_outline_and_top_route`
+   * - r10
+     - dms_top
+     - GDS, strip 832.464 x 208.44 um
+     - +11.9
+     - 0
+     - +8.6 (FF)
+     - 10 markers at global route
+     - 0
+     -
+     - :doc:`r10_outline_and_top_route`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
