@@ -71,9 +71,9 @@ set register_scan_inputs [get_ports {scan_in[10]}]
 set register_scan_outputs [get_ports {scan_out[10]}]
 
 if {$mode eq "shift"} {
-  set core_inputs [concat $tile_inputs $output_inputs $core_scan_inputs [get_ports rst_n]]
+  set core_inputs [concat $tile_inputs $output_inputs $core_scan_inputs]
   set core_outputs [concat $tile_outputs $output_outputs $core_scan_outputs]
-  set register_side_inputs [concat $register_inputs $register_scan_inputs [get_ports reg_rst_n]]
+  set register_side_inputs [concat $register_inputs $register_scan_inputs]
   set register_side_outputs [concat $register_outputs $register_scan_outputs]
 
   set_input_delay {*}$core -max 2000 $core_inputs
@@ -91,10 +91,13 @@ if {$mode eq "shift"} {
   set_false_path -from [get_ports rst_n] -to [get_ports {raw_ready rgb_valid}]
   # The same for the register port reset and its acknowledge.
   set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
-  # In shift every flip-flop loads its scan input, since scan_en is held at 1 and every scan enable
-  # is on scan_en (the floorplan check's scan_enable item counts them), and every clock gate is held
-  # open by its test enable. The reset pins therefore reach no input that a register loads, and
-  # their paths to the registers' functional inputs carry no hold requirement.
+  # The reset pins are asynchronous here too. In shift every flip-flop loads its scan input, since
+  # scan_en is held at 1 and every scan enable is on scan_en (the floorplan check's scan_enable item
+  # counts them), and every clock gate is held open by its test enable. The reset pins therefore reach
+  # no input that a register loads. The bound keeps their wires short.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $register_period -ignore_clock_latency -from [get_ports reg_rst_n]
+  # No hold requirement on an asynchronous pin.
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 } else {
   # Tile stream

@@ -50,12 +50,6 @@ from = ["reg_rst_n"]
 modes = ["func"]
 reason = "register port reset pin, any timing, into its two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronizers in scan mode, so each pin resets its domain directly and is timed to its clock"
-
 # Register port crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -2,10 +2,12 @@
 
 set ::repair_slew_margin 20
 set ::repair_cap_margin 20
-# Repair aims 10 ps above zero, as the repair on routed wires does. Aimed at
-# zero, it left single trunk bits from S0 to S1 at -12 ps after the global
-# routes, with repeaters of BUFx3 and slews of 150 ps.
-set ::setup_margin 10
+# Repair aims 30 ps above zero, and 50 ps on the routed wires. The trunk from
+# S0 to S1 is the top's worst path, and sign-off's extraction read its bits
+# 35 ps slower than the flow's: at a routed margin of 10 ps the flow read
+# +11.9 ps and sign-off -23.0 ps.
+set ::setup_margin 30
+set ::routed_setup_margin 50
 
 # The partitions and banks take 78% of the core, so the bound on utilization
 # only keeps repair from filling the rest

@@ -1,9 +1,5 @@
 # Top floorplan: west block, then four partition pairs along the spine
 
-# The reset synchronizers' bypass cells stay as the RTL instantiates them,
-# since repair would otherwise merge them into one gate again
-set_dont_touch [get_cells {u_core_reset_sync.u_* u_register_reset_sync.u_*}]
-
 # Rows stop one row short of the north and south edges, as in the partition
 initialize_floorplan -site $::site \
   -die_area [list 0 0 $::die_width $::die_height] \

@@ -1,3 +1,9 @@
+# Top: the reset synchronizers' bypass cells stay as the RTL instantiates
+# them, since repair would otherwise merge them into one gate again. They are
+# held once the ports have their buffers, which a held cell behind a port
+# would stop.
+set_dont_touch [get_cells {u_core_reset_sync.u_* u_register_reset_sync.u_*}]
+
 # Top: layers of the long spine nets, set before timing-driven placement
 # buffers them. Repair and routing keep each net to its layers, and nets behind
 # new repeaters take them over.
