@@ -95,8 +95,8 @@ if {$mode eq "shift"} {
   # scan_en is held at 1 and every scan enable is on scan_en (the floorplan check's scan_enable item
   # counts them), and every clock gate is held open by its test enable. The reset pins therefore reach
   # no input that a register loads. The bound keeps their wires short.
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-  set_max_delay $register_period -ignore_clock_latency -from [get_ports reg_rst_n]
+  set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay 889 -ignore_clock_latency -from [get_ports reg_rst_n]
   # No hold requirement on an asynchronous pin.
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 } else {
