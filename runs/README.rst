@@ -106,6 +106,26 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      -
      - :doc:`r10_outline_and_top_route`
+   * - r11
+     - dms_partition
+     - whole sign-off: SIGNOFF PASS
+     - +21.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 54.0%
+     - :doc:`r11_signoff_both_levels`
+   * - r11
+     - dms_top
+     - whole sign-off, second run: 28 passed, sdc failed
+     - +24.5
+     - 0
+     - +5.7 (FF)
+     - 2 markers at global route
+     - 0
+     -
+     - :doc:`r11_signoff_both_levels`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 

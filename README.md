@@ -8,24 +8,27 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS, and its whole sign-off run in both modes gives SIGNOFF PASS at the partition level (runs/dms_partition_signoff.txt). The top is placed and its clock tree built, but its global route still overflows and its functional-mode scan paths miss, so it has no routed layout and no whole sign-off run yet. Everything still open is listed in `signoff/pending`. The RTL passes the testbench, the latency bench, the unit benches and the coverage bar. RTL freeze has not been declared.
+RTL freeze was declared at commit 1f22a00, the last change to the RTL (the reset synchronizers' bypass in kit cells). From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed at the same point from 53% utilization inside the partitions: a partition of 170.64 x 87.48 um and a strip of 832.464 x 208.44 um.
+
+Both levels are routed to GDS, and a clean checkout rebuilds both GDS files bit for bit (r10). The partition's whole sign-off run in both modes gives SIGNOFF PASS (runs/dms_partition_signoff.txt). The top's second whole run passed 28 checks, DRC, LVS, IR drop and the levels check among them, and failed only sdc, on a 4 ns bound of the reset pins in shift that the limits cap at 889 ps; the bound is now 889 ps, and the run on it is in runs/dms_top_signoff.txt once it has finished (r11). So the design is not signed off yet. Flat timing across both levels passes in both modes at SS and FF. Everything still open is listed in `signoff/pending`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps | partition +23.0 ps (sign-off, extracted); top -28.3 ps placed and -39 ps at global route, all on functional-mode scan paths | r07, r08 |
-| hold, FF corner | 0 ps | partition +3.8 ps (sign-off); top +4.2 ps at global route | r07, r08 |
+| core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps | partition +21.4 ps, top +24.5 ps (sign-off, extracted); flat +16.6 ps | r11 |
+| hold, FF corner | 0 ps | partition +8.0 ps, top +5.7 ps (sign-off); flat +10.0 ps | r11 |
 | batch of eight tiles | at most 80,000 cycles | 61,635 cycles | bench `+test=workload` |
 | weight broadcast, bank to every lane weight register | at most 6 cycles, same in all eight | 5 cycles, same in all eight | latency bench |
 | result chain, farthest tile to the output port register | at most 7 cycles | 5 cycles | latency bench |
-| SLVT share of cells | at most 25% at each level | partition 7.5% (routed), top 4.1% (placed) | r07, r06 |
-| channels between partitions | at most 10 um | 9.936 um | r06 |
-| partition utilization | 53% | 55.6% after the tree and repair | r07 |
-| static IR drop | 2% in all, 0.3% in a partition | partition 0.232% (sign-off); top not run | r07 |
-| partition cells | 26,000 planned | 20,313 synthesized, 22,985 logic cells routed | r01, r07 |
-| top cells of its own | 14,000 planned | 12,979 synthesized | r01 |
-| flat timing with extracted parasitics | both levels | not run (no routed top) | |
+| SLVT share of cells | at most 25% at each level | partition 7.6%, top 7.3% (routed) | r11 |
+| channels between partitions | at most 10 um | 9.936 um | r10 |
+| partition utilization | 53% | 53.7% (cells and SRAMs over the outline, routed) | r11 |
+| outline | about 4:1 | 832.464 x 208.44 um, 3.99:1 | r10 |
+| static IR drop | 2% in all, 0.3% in a partition | partition 0.123% (sign-off); the top's run passes its own limit; the sum is the own check's, once both reports stand | r11 |
+| partition cells | 26,000 planned | 20,306 synthesized | r11 |
+| top cells of its own | 14,000 planned | 12,994 synthesized | r10 |
+| flat timing with extracted parasitics | both levels, both modes, SS and FF | passes: setup +16.6 ps (func, SS), hold +10.0 ps (FF) | r11 |
 
-The figures are those of the runs named, recorded in runs/.
+The figures are those of the runs named, recorded in runs/. The SRAM views are typical only, so figures on paths through them and their power are estimates.
 
 ## Building
 
@@ -33,11 +36,12 @@ The project needs the installed tools of the chip machine: the synthesis, layout
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command: model self-checks, unit benches, sign-off's lock, design, bench and mutant checks on both levels, the partition's flow through global and detailed placement, the placed netlist's equivalence with the RTL, the early sign-off runs and the floorplan check |
+| `make check` | the test command: model self-checks, unit benches, sign-off's lock, design, bench, mutant and coverage checks on both levels, the partition's flow through global and detailed placement, the placed netlist's equivalence with the RTL, the early sign-off runs and the floorplan check |
 | `make synth-partition synth-top` | synthesis of both levels |
 | `make place-partition views-partition place-top` | floorplan, power grid, scan, placement and the partition's views for the top |
 | `make final-partition`, `make final-top`, `make handoff` | clock tree, routing, fill, extraction, GDS and views |
 | `make signoff` | every level from the sources to GDS, the sign-off command at each level and the project's own checks (`make own-checks`) |
+| `make power-sources` | writes the top's feed points into its sign-off configuration from the power stage |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
 | `make pictures` | the layout pictures in runs/ |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases/ |
