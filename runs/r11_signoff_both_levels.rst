@@ -65,7 +65,7 @@ The second run passed every check but one. ``sdc`` failed ``limits/shift: set_ma
    * - checks
      - 28 passed, sdc failed
 
-The third run, with the bound at 889 ps, is recorded in ``runs/dms_top_signoff.txt`` where it finished; see the README for its verdict.
+The third run, with the bound at 889 ps and ``--record``, gives SIGNOFF PASS: 29 checks passed (``runs/dms_top_signoff.txt``).
 
 Flat timing and own checks
 --------------------------

@@ -24,7 +24,7 @@ dms_top,die_area_um2,173519
 dms_top,excepted_endpoints,2767
 dms_top,exceptions,19
 dms_top,hold_slack_ns,0.005724
-dms_top,max_delays_ns,4.889
+dms_top,max_delays_ns,0.889
 dms_top,period_ns,0.889
 dms_top,power_mw,438.471
 dms_top,setup_slack_ns,0.024501

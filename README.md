@@ -10,7 +10,7 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 RTL freeze was declared at commit 1f22a00, the last change to the RTL (the reset synchronizers' bypass in kit cells). From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed at the same point from 53% utilization inside the partitions: a partition of 170.64 x 87.48 um and a strip of 832.464 x 208.44 um.
 
-Both levels are routed to GDS, and a clean checkout rebuilds both GDS files bit for bit (r10). The partition's whole sign-off run in both modes gives SIGNOFF PASS (runs/dms_partition_signoff.txt). The top's second whole run passed 28 checks, DRC, LVS, IR drop and the levels check among them, and failed only sdc, on a 4 ns bound of the reset pins in shift that the limits cap at 889 ps; the bound is now 889 ps, and the run on it is in runs/dms_top_signoff.txt once it has finished (r11). So the design is not signed off yet. Flat timing across both levels passes in both modes at SS and FF. Everything still open is listed in `signoff/pending`.
+Both levels are signed off, each by its own whole run, and every own check passes on the final layouts; a `make signoff` run from a clean checkout has not been made in one go. Both levels are routed to GDS, and a clean checkout rebuilds both GDS files bit for bit (r10). The partition's whole sign-off run in both modes gives SIGNOFF PASS (runs/dms_partition_signoff.txt). The top's whole run in both modes gives SIGNOFF PASS too, 29 checks passed, the levels check on the partition's run among them (runs/dms_top_signoff.txt, r11). Flat timing across both levels passes in both modes at SS and FF. Everything still open is listed in `signoff/pending`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -23,7 +23,7 @@ Both levels are routed to GDS, and a clean checkout rebuilds both GDS files bit 
 | channels between partitions | at most 10 um | 9.936 um | r10 |
 | partition utilization | 53% | 53.7% (cells and SRAMs over the outline, routed) | r11 |
 | outline | about 4:1 | 832.464 x 208.44 um, 3.99:1 | r10 |
-| static IR drop | 2% in all, 0.3% in a partition | partition 0.123% (sign-off); the top's run passes its own limit; the sum is the own check's, once both reports stand | r11 |
+| static IR drop | 2% in all, 0.3% in a partition | partition 0.123%, top 1.370%, summed 1.493% (sign-off, own check) | r11 |
 | partition cells | 26,000 planned | 20,306 synthesized | r11 |
 | top cells of its own | 14,000 planned | 12,994 synthesized | r10 |
 | flat timing with extracted parasitics | both levels, both modes, SS and FF | passes: setup +16.6 ps (func, SS), hold +10.0 ps (FF) | r11 |
