@@ -27,3 +27,8 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_256x32 = 2.0
+
+# outline fixed at RTL freeze from 53% utilization: 170.64 x 87.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 14930

@@ -82,3 +82,8 @@ macro_mw.fakeram7_256x256 = 8.0
 [[goal]]
 figure = "bench_batch_cycles"
 max = 80000
+
+# outline fixed at RTL freeze from 53% utilization inside the partitions: 832.464 x 208.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 173530
