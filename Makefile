@@ -133,12 +133,15 @@ handoff: final-partition final-top
 
 # Every level from the sources to GDS, then the sign-off command at each level and the
 # project's own checks. It runs outside CI, and its failures are the next work.
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final-partition
-	signoff run signoff/dms_partition.toml -j 4
+	signoff run signoff/dms_partition.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) final-top
 	python3 scripts/power_sources.py --check $(BUILD)/dms_top/power/bumps.txt signoff/dms_top.toml
-	signoff run signoff/dms_top.toml -j 4
-	$(MAKE) own-checks
+	signoff run signoff/dms_top.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks OWN_STAGE=final
 
 # The top's feed points in its sign-off configuration, from the power stage
 power-sources: $(BUILD)/dms_top/power/dms_top.odb
