@@ -65,6 +65,7 @@ FORCE:
 include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
+include scripts/bus_plan.mk
 
 .PHONY: all synth-partition synth-top equivalence-partition equivalence-placed early early-partition early-top \
         signoff-design check

@@ -211,3 +211,10 @@ To be confirmed by the layout
 - The scan paths in the functional mode into partitions 6 and 7 and out of partitions 0 and 1, which the two levels' 400 ps scan budgets leave no time to cross the spine.
 - The clock skew between each station and the partitions that it feeds, against the partitions' 500 ps input budget and hold.
 - The merge input registers' position in the channel west of pair 0, and the chain pins' tracks at every crossing.
+
+As built
+--------
+
+The stations, spans and repeaters as the layout built them are measured on the routed top by ``make bus-plan``, which writes the rest of this section.
+
+.. include:: bus_plan_as_built.rst
