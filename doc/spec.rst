@@ -3,7 +3,7 @@ Specification
 
 shaoyang-dms is the demosaic engine of a smartphone camera ISP. It runs a small U-Net over 32 x 32 raw Bayer tiles and returns the 16 x 16 centre of each tile as 10-bit RGB. The design is a long strip in ASAP7. Eight identical hardened partitions (``dms_partition``, instances ``u_partition_0`` to ``u_partition_7``) do the arithmetic, standing in two rows of four on either side of a central spine. The top level (``dms_top``) sits at the west end and holds the tile dispatcher, the layer sequencer with its four weight banks, and the output merge. The core runs at 1.125 GHz (889 ps) and the register port at 200 MHz.
 
-The plan comes to about 222,000 cells and 60 SRAM macros, with about 14,000 cells of the top's own and about 26,000 in each partition. These cell counts are the plan's estimates. Synthesis fixes them at RTL freeze. The ports, registers, program format and partition pins are defined in :doc:`interface`, and the arithmetic, stock program and schedule in :doc:`network`. This page does not repeat them.
+The strip holds about 175,400 standard cells and 60 SRAM macros: 20,306 cells in each partition and 12,982 of the top's own, as synthesized at RTL freeze. The plan had estimated about 222,000, and "Cell counts" below shows where it differed. The ports, registers, program format and partition pins are defined in :doc:`interface`, and the arithmetic, stock program and schedule in :doc:`network`. This page does not repeat them.
 
 Operation
 ---------
@@ -165,9 +165,60 @@ Every SRAM is a single-port macro of the ASAP7 platform behind a wrapper in ``rt
      - 8
      - 256 RGB pixels of 30 bits
 
-That is 4 macros in the top and 7 in each partition, 60 in all. The stock program fills 953 of the 1,024 bank words, which are 931 words of weights, 11 of scales and 11 descriptors.
+That is 4 macros in the top and 7 in each partition, 60 in all, as planned. The stock program fills 953 of the 1,024 bank words, which are 931 words of weights, 11 of scales and 11 descriptors.
 
 The platform's own Verilog model of these macros ORs a write into the old word and drives X on a cycle without ``ce_in``. The project simulates with its own behavioural models in ``rtl/models/``, and no logic relies on read data holding after a read. Read data is registered next to the macro pins before any logic uses it. The macros have one timing view for every corner, so every timing figure through them is an estimate, and the constraints derate them by 10% each way.
+
+Cell counts
+-----------
+
+The plan put about 26,000 standard cells in a partition and about 14,000 in the top's own logic, 222,000 in all with the eight copies. It gave no split by kind, except that the top's figure included about 1,000 repeaters for the spine buses (see "Repeaters" in :doc:`bus_plan`). Synthesis at RTL freeze gives the counts below (run r11, the netlists that both sign-off runs read).
+
+.. list-table:: Synthesized cells
+   :header-rows: 1
+
+   * - kind
+     - partition
+     - top, own
+     - strip
+   * - flip-flops
+     - 4,612
+     - 6,323
+     - 43,219
+   * - clock gates
+     - 24
+     - 76
+     - 268
+   * - buffers and inverters
+     - 3,921
+     - 2,265
+     - 33,633
+   * - other logic
+     - 11,748
+     - 4,316
+     - 98,300
+   * - tie cells
+     - 1
+     - 2
+     - 10
+   * - standard cells
+     - 20,306
+     - 12,982
+     - 175,430
+   * - planned
+     - 26,000
+     - 14,000
+     - 222,000
+   * - SRAM macros
+     - 7
+     - 4
+     - 60
+
+The planned size is now these counts, about 20,300 cells a partition, 13,000 for the top and 175,400 for the strip. The function is the same as planned. Only the estimate was high, and for different reasons at the two levels.
+
+- In a partition the flip-flops and clock gates follow from the registers of the RTL, and the difference lies in the logic and the buffers and inverters, which depend on how the arithmetic is mapped. The lane count comes in steps of eight, and at 24 lanes, the nearest to the plan, the first synthesis gave 21,645 cells with the SRAMs. Splitting each lane's multiply took out 1,332 cells of logic and buffers, with the same flip-flops and gates (run r01).
+- The partition's cells are fewer but larger than the plan assumed. Synthesis maps them into 3,104 um2, or 0.153 um2 a cell against the plan's 0.13 um2, so in area the estimate was only about 9% high. The layout then adds the clock tree, taps and repair buffers, and the routed partition holds 3,734 um2 of cells (r11), more than the 3,380 um2 of the plan. This is why the outline grew although the count fell (see "Floorplan").
+- In the top the flip-flops are about half of the count, and the plan's figure held about 1,000 spine repeaters that synthesis does not insert. The layout adds them with the clock tree and repair buffers, and synthesis also leaves the buffering of 128 nets of high fan-out to the layout. Without the repeaters the plan's 14,000 becomes about 13,000, close to the 12,982 synthesized.
 
 Clocks
 ------
@@ -277,7 +328,7 @@ The weight broadcast is counted for each beat from the edge at which a bank samp
      - lane weight register, one whole beat
      - every partition
 
-That is 5 cycles against the limit of 6, at the same edge in all eight instances. The tile bus, the command bus and the partitions' reset take the same registers up to edge 4 (``SPINE_STAGES`` = 2 stations between the top's output registers and the partition pins). The spare cycle is kept for a third station in case the 350 um span from S0 to S1 does not close.
+That is 5 cycles against the limit of 6, at the same edge in all eight instances. The tile bus, the command bus and the partitions' reset take the same registers up to edge 4 (``SPINE_STAGES`` = 2 stations between the top's output registers and the partition pins). The spare cycle was kept for a third station in case the span of about 521 um from S0 to S1 did not close. It closes at sign-off with 24.5 ps to spare (run r11), and a trunk bit on that span is the top's worst setup path.
 
 The result chain carries 64-bit words with one register per partition. The north row chain runs ``u_partition_6`` to 4 to 2 to 0 and into the merge, and the south row chain runs 7 to 5 to 3 to 1. The east chain inputs of partitions 6 and 7 are tied to 0. The chain never stalls. Its latency is counted from the edge that loads a word into partition 6's or 7's chain register:
 
@@ -336,7 +387,7 @@ The strip sits between the ISP's raw front end to the north and its RGB back end
      - x 830.304 to 832.464
      - the tie cells of the chain inputs of ``u_partition_6`` and ``u_partition_7``
 
-The partition's size follows from its contents, and it was fixed from the routed area at RTL freeze. The plan started from 0.13 um2 per standard cell: 26,000 cells take about 3,380 um2, and the seven macros 4,213 um2 (five of 702.24 and two of 351.12). At 53% utilization, counted as (standard cells + macros) over the outline, that asked for about 14,330 um2, and the first outline was 165.024 x 87.48 um. Routed at that size, the partition held 3,692.7 um2 of cells, the tree, taps and repair buffers included, so 7,906 um2 in all, which is 55.6%. At 53% that asks for 14,917 um2, and at the same height for a width of 170.52 um, which rounds up to 395 steps of 0.432 um, 170.64 um. The outline is therefore 170.64 x 87.48 um = 14,927.6 um2. The step of 0.432 um is the least common multiple of the 0.054 um site and the 0.048 um M5 pitch. The height is 324 rows of 0.27 um, an even number, so that a mirrored copy starts and ends on the same rail as an unmirrored one. The partition routed at this size holds 8,029 um2, which is 53.8% (run r10).
+The partition's size follows from its contents, and it was fixed from the routed area at RTL freeze. The plan started from 0.13 um2 per standard cell: 26,000 cells take about 3,380 um2, and the seven macros 4,213 um2 (five of 702.24 and two of 351.12). At 53% utilization, counted as (standard cells + macros) over the outline, that asked for about 14,330 um2, and the first outline was 165.024 x 87.48 um. Routed at that size, the partition held 3,692.7 um2 of cells, the tree, taps and repair buffers included, so 7,906 um2 in all, which is 55.6%. At 53% that asks for 14,917 um2, and at the same height for a width of 170.52 um, which rounds up to 395 steps of 0.432 um, 170.64 um. The outline is therefore 170.64 x 87.48 um = 14,927.6 um2. The step of 0.432 um is the least common multiple of the 0.054 um site and the 0.048 um M5 pitch. The height is 324 rows of 0.27 um, an even number, so that a mirrored copy starts and ends on the same rail as an unmirrored one. The partition routed at this size holds 8,018 um2, which is 53.7% (run r10, with the M5 straps at 2.16 um).
 
 The strip's length is the west block, four partitions, four channels and the east margin, 108.0 + 4 x 170.64 + 4 x 9.936 + 2.16 = 832.464 um. Its height is two partitions and the spine. A 4:1 outline leaves about 33 um between the rows, and the spine takes 33.48 um of that, a multiple of 2.16 um above the south row, so that the north row's origin lies on the rows and on the M4 tracks. The strip is then 832.464 x 208.44 um, which is 3.99:1 and a die of 173,519 um2. The spine holds one copy of every bus (see :doc:`bus_plan`). The channels are 23 steps of 0.432 um, within the 10 um limit. The chain inputs of partitions 6 and 7 sit on those partitions' east edges, and without the margin they would lie on the strip's outline, where the top's router cannot reach them. The margin of 2.16 um keeps a column of rows beside them for their tie cells. It is 5 steps of 0.432 um and comes out of the west block, so every partition origin stays on the 0.432 um grid.
 
@@ -387,11 +438,13 @@ The estimate below is for the typical corner (0.7 V, 25 C).
      -
      - 334 to 434 mW
 
-Over the strip's 0.1636 mm2 that is 2.0 to 2.7 W/mm2. A partition draws about 37 to 48 mW, of which 19 mW is its SRAMs. The densest spot is the west block, whose banks alone draw 32 mW in about 0.011 mm2.
+Over the strip's 0.1735 mm2 that is 1.9 to 2.5 W/mm2. A partition draws about 37 to 48 mW, of which 19 mW is its SRAMs. The densest spot is the west block, whose banks alone draw 32 mW in about 0.011 mm2.
 
-The design has one supply, VDD and VSS, with no power switching. In a partition the cell rails connect to vertical straps on M5, and those M5 straps are the partition's power pins. The top's mesh on M8 and M9 drops through M7 and M6 onto the partitions' M5 straps and onto the top's own rows. The top's M6 straps keep out of the bands over the partitions' spine-side edges, which the bus branches use. For analysis the strip is fed on its M9 straps at points on a 40 um grid, which stand for the chip's bump array.
+The sign-off runs of r11 give 48.6 mW for a partition and 438.5 mW for the strip at the typical corner on the workload bench, 4.5 mW above the plan's upper end. The SRAMs take 41.1 mW of a partition's 48.6 mW in that figure. It rests on their typical-only views and on the per-macro figures of the sign-off configuration, so both totals are estimates.
 
-The static IR limit is 2% per rail, and the drops of the two levels add. We split it as 1.7% for the top, from the feed points to the partitions' M5 pins and the top's cells, and 0.3% inside a partition, from its M5 pins to its cells. At 0.7 V that is 11.9 mV and 2.1 mV. A partition's own path is short and its drop is expected near 0.15%, so 0.3% gives it twice that, and the top keeps the rest for the long mesh and the bank area.
+The design has one supply, VDD and VSS, with no power switching. In a partition the cell rails connect to vertical straps on M5, and those M5 straps are the partition's power pins. The top's mesh on M8 and M9 drops through M7 and M6 onto the partitions' M5 straps and onto the top's own rows. The top's M6 straps run east-west along the whole strip every 5.4 um, over the partitions and through the spine alike. Over each partition's spine pin group the top's M5 straps in the spine are left out, because the station registers drive those pins through vertical M5 wires on the pins' own tracks. For analysis the strip is fed on its M9 straps at points on a 40 um grid, which stand for the chip's bump array.
+
+The static IR limit is 2% per rail, and the drops of the two levels add. We split it as 1.7% for the top, from the feed points to the partitions' M5 pins and the top's cells, and 0.3% inside a partition, from its M5 pins to its cells. At 0.7 V that is 11.9 mV and 2.1 mV. A partition's own path is short and its drop was expected near 0.15%, so 0.3% gives it twice that, and the top keeps the rest for the long mesh and the bank area. The sign-off runs of r11 measure 0.123% in the partition and 1.370% in the top, both on VSS, which add up to 1.493%.
 
 Port budgets
 ------------
@@ -463,9 +516,9 @@ Every input is driven by a BUFx4_ASAP7_75t_L and every output drives 4 fF.
      - static, tied at the top
      -
 
-The spine budget leaves the partition 889 - 500 - 25 = 364 ps from its pins to its input registers, which sit beside them. The top's longest station-to-pin wire runs from S1 to pair 3 and is about 270 um long. At about 0.8 ps per um with repeaters (see :doc:`bus_plan`) and about 80 ps of clock-to-output, its data arrives after about 300 ps, within the 500 ps.
+The spine budget leaves the partition 889 - 500 - 25 = 364 ps from its pins to its input registers, which sit beside them. The top's longest station-to-pin wire runs from S1 to pair 3 and is about 90 um long (see "Stations" in :doc:`bus_plan`). At about 0.8 ps per um and about 80 ps of clock-to-output, its data arrives after about 150 ps, well within the 500 ps.
 
-The two chain budgets meet across a channel. A chain output may take 889 - 700 - 25 = 164 ps inside its partition, from the hop register at the west edge to the pin. The 10 um channel wire adds a few picoseconds, which keeps the arrival at the next partition's east pin within the 200 ps that it assumes. That partition then has 889 - 200 - 25 = 664 ps for the 165 um crossing, the insert multiplexer and its own hop register.
+The two chain budgets meet across a channel. A chain output may take 889 - 700 - 25 = 164 ps inside its partition, from the hop register at the west edge to the pin. The 10 um channel wire adds a few picoseconds, which keeps the arrival at the next partition's east pin within the 200 ps that it assumes. That partition then has 889 - 200 - 25 = 664 ps for the crossing of about 170 um, the insert multiplexer and its own hop register.
 
 Targets
 -------
@@ -475,43 +528,43 @@ Targets
 
    * - target
      - limit
-     - planned
+     - result
      - checked by
    * - core clock, setup
      - 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty
-     - closed at both levels and flat
-     - sign-off timing with extracted parasitics
+     - partition +21.4 ps, top +24.5 ps, flat +16.6 ps (r11)
+     - sign-off timing with extracted parasitics, and flat timing
    * - hold
      - at SS and FF (0.77 V, 0 C), 8 ps uncertainty
-     - closed
-     - sign-off timing
+     - partition +8.0 ps, top +5.7 ps, flat +10.0 ps, all at FF (r11)
+     - sign-off timing, and flat timing
    * - register port clock
      - 5 ns, asynchronous, crossings within 889 ps
-     - closed
+     - closed (r11)
      - sign-off timing and crossing check
    * - scan shift
      - 4 ns on every clock
-     - closed
+     - closed, every chain shifts (r11)
      - sign-off timing, scan shift simulation through every chain
    * - port budgets
      - as above
-     - met
+     - met (r11)
      - sign-off port budgets and skew at port registers
    * - threshold voltage mix
      - SLVT at most 25% of cells at each level
-     - within the limit
-     - synthesis cell report
+     - partition 7.6%, top 7.3%, routed (r11)
+     - cell count of the routed layouts
    * - cells
      - partition 52,000, top's own 28,000
-     - 26,000 and 14,000 (estimates)
+     - 20,306 and 12,982 synthesized (r11), against 26,000 and 14,000 planned
      - synthesis
    * - partition utilization
      - 53%, fixed at RTL freeze
-     - 53.8% routed (r10)
+     - 53.7% routed (r10, r11)
      - floorplan check
    * - channels between partitions
      - at most 10 um
-     - 9.936 um
+     - 9.936 um (r10)
      - floorplan check
    * - weight broadcast
      - at most 6 cycles, the same in all eight
@@ -523,15 +576,15 @@ Targets
      - latency testbench
    * - throughput
      - ``bench_batch_cycles`` at most 80,000
-     - about 61,630 at 24 lanes
+     - 61,635 at 24 lanes (r11)
      - sustained workload in the testbench
    * - static IR drop
      - 2% per rail, 1.7% top and 0.3% partition
-     - about 0.15% in a partition
+     - partition 0.123%, top 1.370%, summed 1.493% (r11)
      - sign-off power grid check
    * - routing layers
      - partition M1 to M5, top M1 to M7, power M8 and M9
-     - as limited
+     - as limited (r11)
      - floorplan check and sign-off
 
-Every figure in the planned column is the plan's estimate until the run that measures it. The results of those runs are kept in ``runs/``.
+Each result names the run that measured it, and the records of those runs are kept in ``runs/``. Crosstalk has no target and is not analysed (see "Crosstalk" in :doc:`integration`).
