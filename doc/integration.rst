@@ -6,39 +6,82 @@ shaoyang-dms is delivered as one hard block, ``dms_top``, of 832.464 x 208.44 um
 Hand-off views
 --------------
 
+Both levels are routed to GDS and signed off, each by its own whole run in both modes (run r11). ``make handoff`` builds the views below from a clean checkout, and a rebuild gives the same GDS and DEF bit for bit (r10, r11).
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - ``dms_top``
+     - ``dms_partition``
    * - GDS
      - the whole strip, with the eight partition instances merged in
-   * - LEF
-     - the abstract of ``dms_top``: outline, signal pins on the west edge, supply pins on the M9 straps, and obstructions on every layer that the block uses
-   * - Liberty
-     - timing of ``dms_top`` at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), in functional mode
-   * - netlist
-     - Verilog of ``dms_top`` and ``dms_partition`` as routed
+     - the partition alone
+   * - DEF and netlist
+     - as routed
+     - as routed
    * - SPEF
-     - parasitics of ``dms_top`` and of ``dms_partition``, for flat timing across both levels
+     - slow, typical and fast, from one extraction
+     - slow, typical and fast, from one extraction
    * - SDC
-     - the constraints of ``dms_top`` for functional mode and scan shift
-   * - partition abstract
-     - LEF and Liberty of ``dms_partition`` with the pin budgets of :doc:`spec`, for timing the strip by level
+     - functional mode, as the layout read it
+     - functional mode, as the layout read it
+   * - LEF
+     - not built yet
+     - abstract with outline, pins, supply straps and obstructions (see "The partition as a hard block")
+   * - Liberty
+     - not built yet
+     - slow, typical and fast corners, functional mode
 
-The spine buses, their stations and layers are described in :doc:`bus_plan`. ``make handoff`` builds every view from a clean checkout. The partition's views are built today. The top's wait for its routing, which is not finished, as the README says. The SRAMs have one timing view for every corner, so the Liberty arcs through them are estimates.
+Until the top has a LEF and Liberty of its own, the strip can only be timed flat, from both netlists and both SPEF files, as the project's flat timing does. The SDC files written with the layouts hold the functional mode with the budgets' reference registers resolved. The constraints in ``constraints/`` give both modes, but they take the mean clock arrival from a helper of the sign-off installation and run only where it is installed. The SRAMs have one timing view for every corner, so every arc through them is an estimate. The spine buses, their stations and layers are described in :doc:`bus_plan`.
 
 Pins and edges
 --------------
 
-All signal pins are on the west edge. The north, south and east edges carry none. The pins stand in one group between the weight banks, at the spine's height (y 90 to 118 um): the tile stream at the group's north end and the output stream at its south end, following the front end and the back end, with the clocks, resets, register port and test pins between them. The LEF gives each pin's layer and position.
+All signal pins are on the west edge, on M4 and on every second track (0.096 um). The north, south and east edges carry none. The pins stand in one group at the spine's height, between the north and the south pair of weight banks. The tile stream is at the group's north end and the output stream at its south end, following the front end and the back end.
+
+.. list-table:: Port groups on the west edge, as laid out for r11
+   :header-rows: 1
+
+   * - group
+     - ports, south to north
+     - y (um)
+   * - tile stream
+     - ``raw_ready``, ``raw_valid``, ``raw_first``, ``raw_last``, ``raw_data[63:0]``
+     - 110.172 to 116.604
+   * - register port, scan, test, resets and clocks
+     - ``reg_rdata``, ``reg_ack``, ``reg_wdata``, ``reg_addr``, ``reg_write``, ``reg_req``, ``reg_rst_n``, ``reg_clk``, ``scan_out``, ``scan_in``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``
+     - 99.276 to 109.068
+   * - output stream
+     - ``rgb_data[63:0]``, ``rgb_last``, ``rgb_valid``, ``rgb_ready``
+     - 91.884 to 98.220
+
+The routed DEF gives each pin's exact position.
 
 Every port is launched and sampled on the rising edge of its clock. The tile stream, the output stream and scan chains 0 to 9 belong to ``clk``, and the register port and scan chain 10 to ``reg_clk``. The two resets are asynchronous, and ``test_mode`` is static.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 889 ps (1.125 GHz) and ``reg_clk`` at 5 ns (200 MHz), with no phase relation between them. In scan shift both run at 4 ns. Neither is divided inside the block, and no port belongs to a divided clock.
+``clk`` runs at 889 ps (1.125 GHz) and ``reg_clk`` at 5 ns (200 MHz), with no phase relation between them. In scan shift both run at 4 ns. Neither is divided inside the block, and no port belongs to a divided clock. The top's registers see each clock some way behind its port:
+
+.. list-table:: Mean clock arrival at the top's own registers, from the port (r11)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``reg_clk``
+   * - SS
+     - 477 ps
+     - 136 ps
+   * - TT
+     - 371 ps
+     - 103 ps
+   * - FF
+     - 313 ps
+     - 84 ps
+
+The port budgets in "Port budgets" in :doc:`spec` count from these mean arrivals, not from the clock port. At SS, for example, a tile stream input with its 355 ps budget may arrive up to 477 + 355 = 832 ps after the edge at the ``clk`` port, and hold counts from the same point, so it must not change before about 477 ps after that edge.
 
 ``rst_n`` and ``reg_rst_n`` are active low and may change at any time. Each must stay low for at least its minimum length from "Resets" in :doc:`interface`, with its clock running throughout. Either may be used alone. At power-up both resets must be held until both clocks run, because no output is defined before a reset has acted once. The front end should keep ``raw_valid`` at 0 and the host should keep ``reg_req`` at 0 until then. What each reset clears is listed in "Resets" in :doc:`interface`. The weight banks survive a core reset, so the program need not be loaded again afterwards, but the run bit is cleared and must be set again.
 
@@ -47,9 +90,9 @@ In functional use ``test_mode`` and ``scan_en`` must be tied or driven to 0.
 Power connection
 ----------------
 
-The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The chip's drop on the way to the feed points is outside that figure.
+The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The sign-off runs of r11 measure 1.370% in the top and 0.123% in a partition, 1.493% in all, with the worst spot at a clock buffer in the spine at pair 2. The chip's drop on the way to the feed points is outside that figure.
 
-At the typical corner the plan's estimate is 334 to 434 mW for the strip, about 0.5 to 0.6 A at 0.7 V, of which 184 mW is in the SRAMs. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
+At the typical corner the top's sign-off run gives 438.5 mW on the workload bench (r11), about 0.63 A at 0.7 V. The SRAMs draw most of it, and their figures rest on typical-only views, so the total is an estimate. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
 
 What the ports need
 -------------------
@@ -58,7 +101,7 @@ The chip's logic around the block must meet the budgets in "Port budgets" in :do
 
 On the tile stream the source must follow the valid/ready rules in :doc:`interface`. It must mark frames correctly, with ``raw_first`` on a frame's first beat and ``raw_last`` on its last, and every frame must be a whole number of 256-beat tiles. A broken frame is not fatal. The engine discards the incomplete tile and waits for the next ``raw_first`` (see "Frame recovery" in :doc:`interface`).
 
-The front end must tolerate long back pressure. In steady state the engine takes the 2,048 beats of a batch as fast as they come, at most one per cycle, and then holds ``raw_ready`` at 0 for up to about 60,000 cycles (about 53 us) until an input buffer is free again. The average input rate is one batch in about 61,630 cycles.
+The front end must tolerate long back pressure. In steady state the engine takes the 2,048 beats of a batch as fast as they come, at most one per cycle, and then holds ``raw_ready`` at 0 for up to about 60,000 cycles (about 53 us) until an input buffer is free again. The average input rate is one batch in 61,635 cycles, as the sustained workload bench measures it.
 
 The output stream delivers 1,024 beats per batch of eight tiles. The sink can hold ``rgb_ready`` at 0 for a long time without harm. Only once the next batch reaches its head layer, about 60,000 cycles after it starts, does the engine wait for the previous batch to drain.
 
