@@ -158,3 +158,19 @@ As an example, the descriptor of enc1a goes into word 1008 as follows. The layer
 The shift comes with the trained weights, so it is not fixed here. The head layer's descriptor in word 1018 is the only one with the last-layer bit (bit 22 of ``BANK_DATA4``).
 
 To change the program later, write 0 to ``CONTROL``, poll ``STATUS`` until busy (bit 0) is 0, load the new words and write 1 to ``CONTROL`` again. The batch in flight finishes with the old program. Tiles that arrive in the meantime are loaded until both input buffers hold a waiting batch, and then ``raw_ready`` stays at 0 until the run bit is set again.
+
+Crosstalk
+---------
+
+Crosstalk is not analysed at either level. Sign-off has no crosstalk check, so neither the delay that a switching neighbour adds to a wire nor the glitch that it puts on a quiet one has been measured, and every timing figure in these pages leaves it out. The layout's repair also runs without its crosstalk fixes at both levels. At the top they added about 6,000 buffers after global routing, which crowded the routes, and no limit asks for them (runs r08 and r09).
+
+The wires most exposed to it are the trunk of the eastbound buses. Its 208 wires (131 of the weight bus, 68 of the tile bus, 8 of the command bus and the partitions' reset) run side by side on M6 for about 521 um from S0 to S1, and S0 launches all of them on the same clock edge. A trunk bit from S0 to S1 is also the top's worst setup path, with 24.5 ps to spare at sign-off (r11). How much of that margin a pair of neighbours switching the other way would take has not been estimated.
+
+The layout does the following on these layers today:
+
+- The trunk wires take the router's default width and spacing on M6, 0.032 um each, with no rule of their own.
+- The top's M6 power straps, a VDD and a VSS strap of 0.288 um each, run along the spine every 5.4 um. They split the trunk into bands of up to about 70 tracks and shield one band from the next, but inside a band a trunk wire has trunk wires on both sides.
+- The scan wires of chains 0 to 7 run on M6 and M7 at twice the layers' width and spacing. The rule was set to lower their resistance (see "Layers and widths" in :doc:`bus_plan`), and it also keeps them further from their neighbours.
+- The clock nets keep the clock tree's double spacing, except the gated clocks of the merge FIFOs in the spine at pair 0, which are routed at single spacing because the routes there could not fit them otherwise.
+
+The block therefore needs a crosstalk analysis, of the trunk first, before its timing margins can be taken as final.
