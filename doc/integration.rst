@@ -174,3 +174,163 @@ The layout does the following on these layers today:
 - The clock nets keep the clock tree's double spacing, except the gated clocks of the merge FIFOs in the spine at pair 0, which are routed at single spacing because the routes there could not fit them otherwise.
 
 The block therefore needs a crosstalk analysis, of the trunk first, before its timing margins can be taken as final.
+
+The partition as a hard block
+-----------------------------
+
+Inside the strip each partition is a hard block of its own, ``dms_partition``, which the top places eight times. This section gives it as a top receives it, from its LEF, its constraints and its sign-off run. Figures marked r11 come from that run and will be replaced when the partition is signed off again.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 170.64 x 87.48 um. The LEF is written from the routed partition and obstructs M1 to M5 over the whole outline, so a top can route over a partition on M6 and above only. In the partition's own frame (R0) the spine edge is the south edge, at y = 0. The north row of the strip stands in R0 and the south row in MX, which mirrors the pins in y and leaves them in x.
+
+.. list-table:: Pin groups in the partition's own frame
+   :header-rows: 1
+
+   * - group
+     - pins
+     - layer and edge
+     - position (um)
+   * - spine pins
+     - 221: ``scan_out``, ``scan_in``, ``scan_en``, ``partition_id``, ``rst_n``, ``command_target``, ``command_code``, ``command_valid``, ``weight_kind``, ``weight_valid``, ``weight_data[63:0]``, ``clk``, ``weight_data[127:64]``, ``tile_valid``, ``tile_target``, ``tile_data``, west to east
+     - M5, south edge
+     - x 74.076 to 100.380
+   * - chain inputs
+     - 65: ``chain_in_valid``, then ``chain_in_data[63:0]`` upward
+     - M4, east edge
+     - y 24.012 to 30.156
+   * - chain outputs
+     - 65, in the same order
+     - M4, west edge
+     - y 24.012 to 30.156, on the tracks of the inputs
+   * - supply
+     - ``VDD`` and ``VSS``, 237 straps each
+     - M5, edge to edge, every 2.16 um
+     - the whole width
+
+Signal pins stand on every second track (0.096 um) and are 0.192 um long. The spine group is 26.3 um wide rather than the plan's 23 um, because in twelve places it steps over an M5 strap pair to the next free track.
+
+Pin budgets
+~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the partition's registers. The constraints take 25 ps of setup and 8 ps of hold uncertainty, 5% derates each way and 10% on the SRAMs, a BUFx4_ASAP7_75t_L driving every input and 4 fF on every output. The core clock is 889 ps in the functional mode (``func``) and 4 ns in scan shift (``shift``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - ``func``, input delay
+     - ``func``, output delay
+     - ``shift``, each way
+   * - ``weight_*``, ``tile_*``, ``command_*``, ``rst_n``
+     - 500 ps
+     -
+     - 2 ns
+   * - ``chain_in_*``
+     - 200 ps
+     -
+     - 2 ns
+   * - ``chain_out_*``
+     -
+     - 700 ps
+     - 2 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 400 ps
+     - 400 ps
+     - 2 ns
+   * - ``partition_id``
+     - none, tied at the top: at most 889 ps to the registers, no hold
+     -
+     - as in ``func``
+
+How these budgets were chosen is in "Port budgets" in :doc:`spec`.
+
+Slack at the pins
+~~~~~~~~~~~~~~~~~
+
+Each pin group has been timed twice in r11: by the partition's own sign-off run against the budgets above, and by the top's run at the pins of all eight instances, with the partition's timing views. The figures are the worst over the group in the functional mode, setup at SS and hold at FF, read from the timing reports of the two runs, which give the worst path to each endpoint.
+
+.. list-table:: Slack at the partition's pins in the functional mode (r11)
+   :header-rows: 1
+
+   * - group
+     - partition run, setup
+     - partition run, hold
+     - top run, setup
+     - top run, hold
+   * - spine buses
+     - +163.7 ps
+     - +11.0 ps
+     - +246.4 ps
+     - +90.9 ps
+   * - ``rst_n``
+     - +206.2 ps
+     - +11.2 ps
+     - +351.8 ps
+     - +88.5 ps
+   * - chain inputs
+     - +233.8 ps
+     - not given
+     - +288.9 ps
+     - +119.9 ps
+   * - chain outputs
+     - +42.8 ps
+     - +43.2 ps
+     - +564.1 ps into the merge
+     - +10.3 ps into the merge
+   * - scan inputs
+     - +86.0 ps
+     - +11.3 ps
+     - not timed
+     - +128.9 ps
+   * - scan outputs
+     - +225.5 ps
+     - +55.9 ps
+     - not timed
+     -
+   * - ``partition_id``
+     - +254.2 ps
+     - not timed
+     - tied
+     - tied
+
+The reports give a chain input's hold only where it is the worst path to its endpoint, which is so at 4 of its 66 endpoints, so that figure is not given. Every hold path of the partition keeps at least +8.0 ps. In the top's functional mode the scan paths through the partitions are set false for setup, because ``scan_en`` holds every scan input off, and their hold is kept. In shift every group keeps more than 1.5 ns of setup in the partition's run, ``partition_id`` aside, and hold is the same as in the functional mode.
+
+The smallest setup margin is at the chain outputs. It is the partition's 164 ps from the hop register to the pin, less its own wire and buffers, and it closes with 42.8 ps. On the top's side the smallest hold is the chain from pair 0 into the merge input registers at FF, 10.3 ps.
+
+Clock
+~~~~~
+
+The partition has one clock pin, ``clk``, in the middle of the weight bus's pins. Its tree is built with the partition, and the top balances its own tree against the latency that the partition's timing views give.
+
+.. list-table:: Mean clock arrival at the partition's registers, from its ``clk`` pin (r11)
+   :header-rows: 1
+
+   * - corner
+     - arrival
+   * - SS
+     - 204.5 ps
+   * - TT
+     - 147.3 ps
+   * - FF
+     - 114.8 ps
+
+The figures are the same in both modes. Sign-off reports a skew of 26.9 ps across the partition. At SS every register behind a pin is clocked within 22.2 ps of the mean (the worst is a ``tile_data`` register at 226.8 ps), against the limit of 44.5 ps. The slowest clock transition is 29.2 ps at TT.
+
+Chain pins across a channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every result chain wire crosses the 9.936 um channel between two partitions as one straight M4 wire, with no repeater and no jog. These rules keep it so:
+
+- Each chain output stands on the track of its input. The partition's floorplan places both from one list of M4 tracks, every second track from y = 24 um.
+- Every copy in a row has the same orientation, R0 in the north row and MX in the south, so neighbours' chain pins face each other at the same height.
+- The outline stays 170.64 x 87.48 um, and the top's floorplan stops on an abstract of any other size. The width and the channels are multiples of 0.432 um, which keeps every origin on the M5 tracks, and the height of 1,822 M4 pitches plus half a pitch puts a mirrored copy's pins on the M4 tracks too (see "Floorplan" in :doc:`spec`).
+- No M5 strap stands on the east edge beside the chain inputs. At the pitch of 2.16 um the last strap pair is 1.4 um from it, where a pitch of 2.7 um had put a strap on the edge and left 40 routing violations (r10).
+
+The floorplan check holds the placed levels to the first three. On the partition it finds every chain input with its output on the same track, and on the top every partition in the orientation of its row and every partition pin on a track of the top.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The partition's supply pins are its M5 straps, which the top meets from M6. Its share of the 2% static IR limit is 0.3%, from those pins to its cells. The partition's run measures 0.123% on VSS and 0.111% on VDD (r11), with every strap taken as an ideal supply. The top's run measures 1.370% from the feed points to the partitions' pins and the top's cells, so the two add up to 1.493% of the 2% (r11). A partition draws 48.6 mW at the typical corner on the workload bench (r11), an estimate because the SRAMs have typical-only views.
