@@ -74,7 +74,7 @@ First review
      - The first outline gave 51% utilization, not 53%.
      - minor
      - 170.64 x 87.48 um, fixed at RTL freeze from the routed area.
-     - The own utilization check on the routed partition, 53.8% (r10).
+     - The own utilization check on the routed partition, 53.7% (r10 and r11).
    * - 13
      - The SRAM pins are on a long side, not a short one.
      - minor

@@ -9,6 +9,7 @@ shaoyang-dms is the neural demosaic engine of a camera ISP, built in ASAP7 for a
    spec
    interface
    network
+   model
    bus_plan
    integration
    design_review
