@@ -299,7 +299,7 @@ Each partition has 4 chains (``scan_in[3:0]`` to ``scan_out[3:0]``). The top has
      - ``reg_clk``
      - the register port front end
 
-Chains 0 to 7 each pass through the four partitions of one row from east to west, so they leave from pair 0 near the ports. No chain mixes clocks. Chain lengths come from synthesis.
+Chains 0 to 7 each pass through the four partitions of one row from east to west, so they leave from pair 0 near the ports. No chain mixes clocks. The chains are stitched during layout, after placement, and each partition chain holds 1,153 flip-flops (run r02).
 
 Fixed latencies
 ---------------
