@@ -6,7 +6,7 @@ shaoyang-dms is delivered as one hard block, ``dms_top``, of 832.464 x 208.44 um
 Hand-off views
 --------------
 
-Both levels are routed to GDS and signed off, each by its own whole run in both modes (run r11). ``make handoff`` builds the views below from a clean checkout, and a rebuild gives the same GDS and DEF bit for bit (r10, r11).
+Both levels are routed to GDS and signed off, each by its own whole run in both modes (run r11). ``make handoff`` builds the views below from a clean checkout, and a rebuild gives the same GDS files bit for bit (r10, r11).
 
 .. list-table::
    :header-rows: 1
