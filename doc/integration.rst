@@ -33,7 +33,7 @@ Both levels are routed to GDS and signed off, each by its own whole run in both 
      - not built yet
      - slow, typical and fast corners, functional mode
 
-Until the top has a LEF and Liberty of its own, the strip can only be timed flat, from both netlists and both SPEF files, as the project's flat timing does. The SDC files written with the layouts hold the functional mode with the budgets' reference registers resolved. The constraints in ``constraints/`` give both modes, but they take the mean clock arrival from a helper of the sign-off installation and run only where it is installed. The SRAMs have one timing view for every corner, so every arc through them is an estimate. The spine buses, their stations and layers are described in :doc:`bus_plan`.
+Until the top has a LEF and Liberty of its own, the strip can only be timed flat, from both netlists and both SPEF files, as the project's flat timing does. The SDC files written with the layouts hold the functional mode with the budgets' reference registers resolved. The constraints in ``constraints/`` give both modes, but they take the mean clock arrival from a Tcl procedure that the sign-off installation provides, so they run only where that is installed. The SRAMs have one timing view for every corner, so every arc through them is an estimate. The spine buses, their stations and layers are described in :doc:`bus_plan`.
 
 Pins and edges
 --------------
