@@ -66,6 +66,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
 include scripts/bus_plan.mk
+include scripts/timing_compare.mk
 
 .PHONY: all synth-partition synth-top equivalence-partition equivalence-placed early early-partition early-top \
         signoff-design check

@@ -132,3 +132,5 @@ The checks that the project writes were each seen to fail once on a bad input, a
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, and ``dms_partition_signoff.txt`` holds the verdict lines of the partition's last whole run.
 
 The pictures ``dms_partition_placed.png`` and ``dms_top_placed.png`` are generated: ``make pictures`` draws them from the placed DEFs and reduces them for this folder.
+
+``timing_compare.txt`` is generated too, by ``make timing-compare COMPARE_RUN=r11``. It lists the worst setup and hold paths of both levels as the layout flow's parasitics and sign-off's give them, side by side in the same timer, with sign-off's own figures and the worst hold paths of flat timing.
