@@ -4,6 +4,7 @@
 FLOW_THREADS ?= 8
 FLOW_HOOKS ?=
 FLOW_VIEWER ?= openroad
+FLOW_EXTRACTOR ?= openroad
 FLOW_LIBS := $(wildcard flow/lib/*.tcl)
 PARTITION_VIEWS := $(BUILD)/dms_partition/views
 
@@ -17,11 +18,12 @@ FLOW_EMPTY_CELLS := fakeram.*
 
 place-partition: $(BUILD)/dms_partition/place/dms_partition.odb
 route-partition: $(BUILD)/dms_partition/route/dms_partition.odb
-final-partition: $(BUILD)/dms_partition/final/dms_partition.gds $(PARTITION_VIEWS)/dms_partition_slow.lib
+final-partition: $(BUILD)/dms_partition/final/dms_partition.gds $(BUILD)/dms_partition/final/timing_extracted.rpt \
+  $(PARTITION_VIEWS)/dms_partition_slow.lib
 views-partition: $(PARTITION_VIEWS)/dms_partition_slow.lib
 place-top: $(BUILD)/dms_top/place/dms_top.odb
 route-top: $(BUILD)/dms_top/route/dms_top.odb
-final-top: $(BUILD)/dms_top/final/dms_top.gds
+final-top: $(BUILD)/dms_top/final/dms_top.gds $(BUILD)/dms_top/final/timing_extracted.rpt
 images: $(BUILD)/dms_partition/dms_partition.png $(BUILD)/dms_top/dms_top.png
 
 # One stage of one design. Every stage reads the constraints, so each stage's
@@ -52,6 +54,22 @@ $(call flow_stage,$(1),$(2),cts,$(BUILD)/$(1)/place/$(1).odb flow/$(1)/eco.tcl $
 $(call flow_stage,$(1),$(2),global_route,$(BUILD)/$(1)/cts/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/global_route_hook.tcl))
 $(call flow_stage,$(1),$(2),route,$(BUILD)/$(1)/global_route/$(1).odb $(wildcard flow/$(1)/route_hook.tcl))
 $(call flow_stage,$(1),$(2),final,$(BUILD)/$(1)/route/$(1).odb $(wildcard flow/$(1)/final_hook.tcl))
+
+# Parasitics of the final DEF by the extractor that sign-off runs. The layout
+# tool's own extraction splits a long wire into short pieces, and read the
+# S0 to S1 trunk 30 ps faster than sign-off, which lumps each wire piece's
+# coupling at one end.
+$(BUILD)/$(1)/final/$(1)_slow.spef: $(BUILD)/$(1)/final/$(1).odb flow/stages/extract.tcl
+	FLOW_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(5)" FLOW_DEF=$$(@D)/$(1).def FLOW_OUT=$$(@D) FLOW_DESIGN=$(1) \
+	  $(FLOW_EXTRACTOR) -no_init -threads 1 -exit flow/stages/extract.tcl > $$(@D)/extract.log 2>&1 \
+	  || { tail -n 30 $$(@D)/extract.log; exit 1; }
+
+# Timing of the final layout on those parasitics
+$(BUILD)/$(1)/final/timing_extracted.rpt: $(BUILD)/$(1)/final/$(1)_slow.spef flow/stages/final_timing.tcl
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/$(1) FLOW_DESIGN=$(1) FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
+	  $(OPENROAD_EXE) -exit flow/stages/final_timing.tcl > $$(@D)/final_timing.log 2>&1 \
+	  || { tail -n 30 $$(@D)/final_timing.log; exit 1; }
+	@if grep -E "WARNING STA-[0-9]+\].* not found" $$(@D)/final_timing.log; then rm $$@; exit 1; fi
 
 # Stream-out of the final DEF by KLayout, with the cells' and macros' layouts.
 # The technology file names the LEFs relative to the DEF's folder, or the vias
@@ -88,7 +106,7 @@ $(eval $(call flow_design,dms_top,$(TOP_NETLIST),constraints/dms_top.sdc,$(PARTI
 # Partition views for the top, from the final layout and its parasitics, one
 # session a corner, so that each view keeps its own corner's delays
 PARTITION_FINAL := $(BUILD)/dms_partition/final/dms_partition.odb
-$(PARTITION_VIEWS)/dms_partition_slow.lib: $(PARTITION_FINAL) flow/stages/views.tcl
+$(PARTITION_VIEWS)/dms_partition_slow.lib: $(PARTITION_FINAL) $(BUILD)/dms_partition/final/dms_partition_slow.spef flow/stages/views.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	for corner in slow typical fast; do \
 	  FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/dms_partition FLOW_DESIGN=dms_partition FLOW_CORNER=$$corner FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
