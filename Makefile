@@ -64,6 +64,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include scripts/checks.mk
 include scripts/bus_plan.mk
 include scripts/timing_compare.mk
@@ -129,9 +130,6 @@ unit:
 
 # The partition's flow through global and detailed placement
 flow-partition: $(BUILD)/dms_partition/place/dms_partition.odb
-
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-handoff: final-partition final-top
 
 # Every level from the sources to GDS, then the sign-off command at each level and the
 # project's own checks. It runs outside CI, and its failures are the next work.
