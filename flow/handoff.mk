@@ -8,7 +8,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODEL_CORNERS := slow fast
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 # Copies of the final stage's GDS and parasitics and of the partition's views
 # $(call handoff_copy,SOURCE,PRODUCER)
@@ -92,3 +92,100 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	  --stage views $(notdir $(HANDOFF_FROM_VIEWS)) --stage handoff $(notdir $(HANDOFF_WRITTEN)) -o $@
 
 handoff: final-partition final-top $(HANDOFF)/manifest.tsv
+	$(MAKE) --no-print-directory handoff-check
+
+# Read-back of the views as their users read them. HANDOFF_CHECKED may name
+# another folder of views.
+HANDOFF_CHECKED ?= $(HANDOFF)
+HANDOFF_CHECK_WORK := $(BUILD)/handoff_check
+HANDOFF_PYTHON ?= $(PYTHON_EXE)
+
+# Ports at which the top's model is compared with its routed netlist, as
+# CLOCK:PORT, and the difference that passes
+HANDOFF_MODEL_PORTS := reg_clk:reg_req reg_clk:reg_write reg_clk:reg_addr[0] reg_clk:reg_wdata[0] \
+  reg_clk:reg_ack reg_clk:reg_rdata[0] \
+  clk:raw_valid clk:raw_first clk:raw_data[0] clk:raw_ready \
+  clk:rgb_ready clk:rgb_valid clk:rgb_last clk:rgb_data[0] \
+  clk:scan_in[0] clk:scan_in[9] reg_clk:scan_in[10] clk:scan_out[0] clk:scan_out[9] reg_clk:scan_out[10]
+HANDOFF_MODEL_TOLERANCE := 2
+
+HANDOFF_CHECK_STEPS := handoff-check-manifest handoff-check-sdc handoff-check-layout handoff-check-timing \
+  handoff-check-supply handoff-check-model
+
+.PHONY: $(HANDOFF_CHECK_STEPS)
+
+handoff-check:
+	@passed=0; failed=0; \
+	for step in $(HANDOFF_CHECK_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+handoff-check-manifest:
+	@python3 scripts/handoff_manifest.py --check --folder $(HANDOFF_CHECKED) -o $(HANDOFF_CHECKED)/manifest.tsv
+
+handoff-check-sdc:
+	@python3 scripts/handoff_sdc.py $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKED)/$(level)_$(mode).sdc))
+
+handoff-check-layout:
+	@test -n "$(HANDOFF_PYTHON)" || { echo "FAIL handoff_layout: no Python with the klayout module (PYTHON_EXE)"; exit 1; }
+	@timeout $(HANDOFF_TIMEOUT) $(HANDOFF_PYTHON) scripts/handoff_layout.py $(HANDOFF_CHECKED); status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL handoff_layout: timed out after $(HANDOFF_TIMEOUT) s"; fi; \
+	exit $$status
+
+# A timer session of the read-back. It passes on exit 0 with its own PASS line
+# and no name that the timer could not find.
+# $(call handoff_reading,SCRIPT,LOG,VERDICT,ENV)
+define handoff_reading
+	$(4) timeout $(HANDOFF_TIMEOUT) $(OPENROAD_EXE) -exit $(1) > $(2) 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)" $(2); \
+	if [ $$status -eq 124 ]; then echo "FAIL $(3): timed out after $(HANDOFF_TIMEOUT) s"; fi; \
+	if grep -qiE "not found|^Error" $(2); then grep -iE "not found|^Error" $(2) | sort | uniq -c | head -n 5; status=1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS $(3):" $(2); then \
+	  echo "FAIL $(3): exit $$status, see $(2)"; failed=1; \
+	fi
+endef
+
+handoff-check-timing:
+	@rm -rf $(HANDOFF_CHECK_WORK)/timing && mkdir -p $(HANDOFF_CHECK_WORK)/timing
+	@failed=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      $(call handoff_reading,scripts/handoff_timing.tcl,$(HANDOFF_CHECK_WORK)/timing/$${level}_$${mode}_$$corner.log,handoff_timing $$level $$mode $$corner, \
+	        HANDOFF_DIR=$(HANDOFF_CHECKED) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner); \
+	    done; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+handoff-check-supply:
+	@rm -rf $(HANDOFF_CHECK_WORK)/supply && mkdir -p $(HANDOFF_CHECK_WORK)/supply
+	@failed=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  $(call handoff_reading,scripts/handoff_supply.tcl,$(HANDOFF_CHECK_WORK)/supply/$$level.log,handoff_supply $$level, \
+	    HANDOFF_DIR=$(HANDOFF_CHECKED) HANDOFF_LEVEL=$$level); \
+	done; \
+	test $$failed -eq 0
+
+# The model in the timer, as one instance in a shell with the top's ports,
+# against the routed netlist, both under the functional constraints without
+# driving cells, as the model was written
+handoff-check-model:
+	@rm -rf $(HANDOFF_CHECK_WORK)/model && mkdir -p $(HANDOFF_CHECK_WORK)/model
+	@grep -v '^set_driving_cell' $(HANDOFF_CHECKED)/dms_top_func.sdc > $(HANDOFF_CHECK_WORK)/model/dms_top_func_undriven.sdc
+	@failed=0; \
+	for corner in $(HANDOFF_MODEL_CORNERS); do \
+	  for subject in routed model; do \
+	    $(call handoff_reading,scripts/handoff_ports.tcl,$(HANDOFF_CHECK_WORK)/model/$${subject}_$$corner.log,handoff_ports $$subject $$corner, \
+	      HANDOFF_DIR=$(HANDOFF_CHECKED) HANDOFF_SUBJECT=$$subject HANDOFF_CORNER=$$corner \
+	      HANDOFF_SDC=$(HANDOFF_CHECK_WORK)/model/dms_top_func_undriven.sdc HANDOFF_PORTS='$(HANDOFF_MODEL_PORTS)' \
+	      HANDOFF_OUTPUT=$(HANDOFF_CHECK_WORK)/model/$${subject}_$$corner.tsv); \
+	  done; \
+	  python3 scripts/handoff_model.py --corner $$corner --tolerance $(HANDOFF_MODEL_TOLERANCE) \
+	    --routed $(HANDOFF_CHECK_WORK)/model/routed_$$corner.tsv --model $(HANDOFF_CHECK_WORK)/model/model_$$corner.tsv \
+	    -o $(HANDOFF_CHECK_WORK)/model/compare_$$corner.tsv || failed=1; \
+	done; \
+	test $$failed -eq 0
