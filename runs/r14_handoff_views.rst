@@ -74,7 +74,7 @@ The timer read each level's netlist with the SDC of each mode and the SPEF of ea
      - +17.1
      - +10.1
 
-The four SDC files hold only SDC commands with numeric values, and none of them sources a file or names the sign-off helper. Both netlists with supply pins link, and every supply pin is on its rail. Both LEFs match their netlists' ports, and all 238 signal pins of the top are on its west edge. The top's supply pins are 138 VDD and 140 VSS straps on M9 across the block. The top's GDS holds eight instances of ``dms_partition``, and the partition and all 221 cells under it have the same geometry there as in the partition's own GDS.
+The four SDC files hold only SDC commands with numeric values, and none of them sources a file or calls a procedure of the sign-off command. Both netlists with supply pins link, and every supply pin is on its rail. Both LEFs match their netlists' ports, and all 238 signal pins of the top are on its west edge. The top's supply pins are 138 VDD and 140 VSS straps on M9 across the block. The top's GDS holds eight instances of ``dms_partition``, and the partition and all 221 cells under it have the same geometry there as in the partition's own GDS.
 
 The top's model was timed as one instance in a shell with the top's ports and compared with the routed netlist under the same functional constraints, each port against its own clock with no budget and no uncertainty. The check passes at a difference of 2 ps or less.
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off SDC files stand alone: plain SDC commands with numeric values, no helper and no sourced file."""
+"""Hand-off SDC files stand alone: plain SDC commands with numeric values, no sign-off procedure and no sourced file."""
 
 import argparse
 import re
@@ -51,7 +51,7 @@ def check(path, level):
         count += 1
         where = f'{path.name}:{number}'
         if FORBIDDEN.search(command):
-            problems.append(f'{where}: names the sign-off helper or sources a file: {command[:80]}')
+            problems.append(f'{where}: calls a sign-off procedure or sources a file: {command[:80]}')
         plain = outside_braces(command)
         if '$' in plain:
             problems.append(f'{where}: a variable stands for a value: {command[:80]}')
