@@ -24,13 +24,14 @@ while {[llength $pending] > 0} {
 }
 puts "spine: $fifo_clocks FIFO clock nets at single spacing"
 
-# Trunk repeaters at the stations
+# Repair's repeaters at the stations
 # Repair gives every trunk bit its repeater at the same place, just outside
 # the fences of S0 and the pair 0 station, where a hundred or more of them
 # stood in one column of the spine, among the merge FIFOs' cells and wires.
 # Those within 15 um of either fence join its group and are spread across its
 # width, one after the other in steps of the golden ratio of the width. Each
-# keeps its height, and the stage's legalization puts it on a site.
+# keeps its height, and the stage's legalization puts it on a site. The
+# planned repeaters are fixed and stay where they are.
 proc trunk_driven {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
@@ -72,7 +73,7 @@ foreach name {station_s0 station_pair_0} {
   set reach [dbu 15.0]
   set repeaters {}
   foreach inst [[block] getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       continue
     }
     lassign [$inst getLocation] x y

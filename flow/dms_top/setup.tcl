@@ -89,8 +89,11 @@ set ::sync_first_stage *stage_1*
 # their density
 set ::image_density_map 1
 
-# Global routing of the top stalls with some edges a track over the reserve
-# and none short of tracks, in the gcell rows that the partitions' spine
-# edges cut in half, where they move about with every change of placement.
-# The detailed router cleared 42 such markers without a violation (r10).
+# Global routing of the top ends with some 40 markers a track over the
+# router's reserve, 33 of them in the gcell row that the south partitions'
+# spine edge cuts in half, under S0. The output nets of S0's bottom registers
+# are held to M6 with the rest of the trunk and run there, below the lowest
+# M6 straps. Freeing their layers or fencing their drivers into S0 made it
+# worse (r13). The detailed router clears them, and the route stage stops at
+# any violation it leaves.
 set ::route_overflow_limit 60
