@@ -182,7 +182,9 @@ Repeaters
 
 We planned a repeater about every 100 um on an M4 trunk and about every 150 um on M6, where the trunk now runs. The figures come from the platform's wire values and a BUFx4_ASAP7_75t_L at the slow corner. M4 has about 20 ohm and 0.19 fF per um. The buffer drives like about 1.3 kohm, with about 26 ps of its own delay and 0.53 fF of input load. The spacing that gives the least delay per length is the square root of 2 x (26 ps + 1.3 kohm x 0.53 fF) / (20 ohm/um x 0.19 fF/um), about 118 um, where the wire costs about 0.7 ps per um. The curve is flat there, so 100 um costs almost nothing in delay and keeps transitions near 60 ps. We use 0.8 ps per um for the estimates above. M6 has about 12 ohm per um, which moves the best spacing to about 160 um.
 
-On the S0 to S1 trunk the repeaters fall at about the local stations' taps and halfway between them, three per wire. S1's output to pair 3 takes two. The weight, tile, command and reset buses need about 1,000 repeaters in all, which are counted in the top's cell estimate.
+The plan put three repeaters on each S0 to S1 wire, at about the local stations' taps and halfway between them. That proved too few. In a first layout with three a wire (r13), the 180 um span between the two local stations took 228 ps at global routing, with a 206 ps transition at its input, because the routed M6 wire holds about twice the capacitance that its length alone gives. Each wire now gets five BUFx4_ASAP7_75t_L repeaters about 90 um apart: just east of each local station, halfway between the two stations, and at the thirds from pair 1's station to S1. The local station of pair 0 loads from the span that S0 drives, and that of pair 1 from the span that ends at its repeater. The inverter that drives each wire at S0 is an INVx3_ASAP7_75t_L.
+
+A script in the top's global placement stage finds the 208 wires by query (the net behind each S0 register that reaches S1) and places the 1,040 repeaters before timing-driven placement. The repeaters at each position stand in four columns 2.16 um apart, four wires a row in the order of their drivers, spread over the spine's rows a few rows clear of its edges. They are fixed, and the repeaters, the drivers and the wires between them are held against repair, which mends only what lies between a station register and its driver. S1's outputs to pairs 2 and 3 and the stations' outputs to the partition pins are left to repair.
 
 Result chains
 -------------
