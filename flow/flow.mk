@@ -64,12 +64,16 @@ $(BUILD)/$(1)/final/$(1)_slow.spef: $(BUILD)/$(1)/final/$(1).odb flow/stages/ext
 	  $(FLOW_EXTRACTOR) -no_init -threads 1 -exit flow/stages/extract.tcl > $$(@D)/extract.log 2>&1 \
 	  || { tail -n 30 $$(@D)/extract.log; exit 1; }
 
-# Timing of the final layout on those parasitics
+# Timing of the final layout on those parasitics, setup at the slow corner
+# and hold at the fast one, each in a session of its own
 $(BUILD)/$(1)/final/timing_extracted.rpt: $(BUILD)/$(1)/final/$(1)_slow.spef flow/stages/final_timing.tcl
-	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/$(1) FLOW_DESIGN=$(1) FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
-	  $(OPENROAD_EXE) -exit flow/stages/final_timing.tcl > $$(@D)/final_timing.log 2>&1 \
-	  || { tail -n 30 $$(@D)/final_timing.log; exit 1; }
-	@if grep -E "WARNING STA-[0-9]+\].* not found" $$(@D)/final_timing.log; then rm $$@; exit 1; fi
+	for corner in slow fast; do \
+	  FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/$(1) FLOW_DESIGN=$(1) FLOW_CORNER=$$$$corner FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
+	    $(OPENROAD_EXE) -exit flow/stages/final_timing.tcl > $$(@D)/final_timing_$$$$corner.log 2>&1 \
+	    || { tail -n 30 $$(@D)/final_timing_$$$$corner.log; exit 1; }; \
+	  if grep -E "WARNING STA-[0-9]+\].* not found" $$(@D)/final_timing_$$$$corner.log; then exit 1; fi; \
+	done
+	{ sed -n 1,2p $$(@D)/timing_extracted_slow.rpt; sed -n 3,4p $$(@D)/timing_extracted_fast.rpt; } > $$@
 
 # Stream-out of the final DEF by KLayout, with the cells' and macros' layouts.
 # The technology file names the LEFs relative to the DEF's folder, or the vias
