@@ -35,12 +35,21 @@ define compare_session
 	@if grep -E "WARNING STA-[0-9]+\].* not found" $(COMPARE_WORK)/$(1).log; then echo "FAIL timing_compare: $(1)"; exit 1; fi
 endef
 
-# A level's final layout with the flow's parasitics and with sign-off's
+# A level's final layout with the flow's parasitics and with sign-off's, setup
+# at the slow corner and hold at the fast one, each in a session of its own
+# $(call compare_level_corner,DESIGN,FINAL,SS_SPEF,FF_SPEF,CORNER)
+compare_level_corner = $(call compare_session,$(1)_$(5),scripts/timing_compare.tcl, \
+  FLOW_ROOT=$(CURDIR) FLOW_DESIGN=$(1) FLOW_CORNER=$(5) FLOW_PARTITION_VIEWS=$(COMPARE_PARTITION_VIEWS) FLOW_THREADS=$(COMPARE_THREADS) \
+  FLOW_HOOKS=$(FLOW_HOOKS) COMPARE_VIEW=level COMPARE_CORNER=$(5) COMPARE_FINAL=$(2) COMPARE_SIGNOFF_SLOW_SPEF=$(3) \
+  COMPARE_SIGNOFF_FAST_SPEF=$(4) COMPARE_PATHS=$(COMPARE_PATHS) COMPARE_OUTPUT=$(COMPARE_WORK)/$(1)_$(5).tsv)
+
 # $(call compare_level,DESIGN,FINAL,SS_SPEF,FF_SPEF)
-compare_level = $(call compare_session,$(1),scripts/timing_compare.tcl, \
-  FLOW_ROOT=$(CURDIR) FLOW_DESIGN=$(1) FLOW_PARTITION_VIEWS=$(COMPARE_PARTITION_VIEWS) FLOW_THREADS=$(COMPARE_THREADS) \
-  FLOW_HOOKS=$(FLOW_HOOKS) COMPARE_VIEW=level COMPARE_FINAL=$(2) COMPARE_SIGNOFF_SLOW_SPEF=$(3) \
-  COMPARE_SIGNOFF_FAST_SPEF=$(4) COMPARE_PATHS=$(COMPARE_PATHS) COMPARE_OUTPUT=$(COMPARE_WORK)/$(1).tsv)
+define compare_level
+$(call compare_level_corner,$(1),$(2),$(3),$(4),slow)
+$(call compare_level_corner,$(1),$(2),$(3),$(4),fast)
+	@grep -qx done $(COMPARE_WORK)/$(1)_slow.tsv || { echo "FAIL timing_compare: $(1)_slow did not finish"; exit 1; }
+	{ grep -vx done $(COMPARE_WORK)/$(1)_slow.tsv; cat $(COMPARE_WORK)/$(1)_fast.tsv; } > $(COMPARE_WORK)/$(1).tsv
+endef
 
 # Flat timing's inputs in the functional mode at the fast corner, the same
 # layouts as the levels'

@@ -40,24 +40,25 @@ proc record {args} {
 }
 
 # Loading
-# A level session loads the final layout as the final stage does. Setup is
-# read at the slow corner and hold at the fast one. A strip session has the
-# one corner that flat timing was given.
+# A level session loads the final layout at one corner, as the final stage
+# times it: setup at the slow corner and hold at the fast one. A strip
+# session has the one corner that flat timing was given.
 if {$compare_view eq "level"} {
   set ::env(SIGNOFF_MODE) func
   source [file join $script_dir .. flow lib common.tcl]
   set final [compare_setting COMPARE_FINAL]
-  set flow_spefs [list \
-    [compare_file [file join $final ${::flow_design}_slow.spef]] \
-    [compare_file [file join $final ${::flow_design}_fast.spef]]]
-  set signoff_spefs [list \
-    [compare_file [compare_setting COMPARE_SIGNOFF_SLOW_SPEF]] \
-    [compare_file [compare_setting COMPARE_SIGNOFF_FAST_SPEF]]]
+  set level_corner [compare_setting COMPARE_CORNER]
+  if {$level_corner ni {slow fast}} {
+    fail "COMPARE_CORNER is $level_corner, not slow or fast"
+  }
+  set flow_spefs [list [compare_file [file join $final ${::flow_design}_$level_corner.spef]]]
+  set signoff_spefs [list [compare_file [compare_setting \
+    [dict get {slow COMPARE_SIGNOFF_SLOW_SPEF fast COMPARE_SIGNOFF_FAST_SPEF} $level_corner]]]]
   set ::clock_tree_built 1
-  read_corner_views {slow fast}
+  read_corner_views [list $level_corner]
   read_db [compare_file [file join $final $::flow_design.odb]]
   set_timing_context
-  set checks {setup max slow hold min fast}
+  set checks [dict get {slow {setup max slow} fast {hold min fast}} $level_corner]
   record input database [file join $final $::flow_design.odb]
 } elseif {$compare_view eq "strip"} {
   # Flat timing ends each view with exit, the top view right after it has
@@ -349,7 +350,7 @@ foreach file $query_files {
 if {$compare_view eq "level"} {
   # The flow's parasitics, then sign-off's, then the flow's again, so that
   # each set of figures covers the worst paths of both
-  foreach spef $flow_spefs corner {slow fast} {
+  foreach spef $flow_spefs corner [list $level_corner] {
     read_spef -corner $corner $spef
     record input flow_spef $spef
   }
@@ -359,7 +360,7 @@ if {$compare_view eq "level"} {
     record_worst_slack flow $check $delay
   }
 
-  foreach spef $signoff_spefs corner {slow fast} {
+  foreach spef $signoff_spefs corner [list $level_corner] {
     read_spef -corner $corner $spef
     record input signoff_spef $spef
   }
@@ -373,7 +374,7 @@ if {$compare_view eq "level"} {
   set output [open $output_file a]
   record_figures signoff $listed
 
-  foreach spef $flow_spefs corner {slow fast} {
+  foreach spef $flow_spefs corner [list $level_corner] {
     read_spef -corner $corner $spef
   }
   set_timing_context
