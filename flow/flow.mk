@@ -41,19 +41,21 @@ $(BUILD)/$(1)/$(3)/$(1).odb: $(BUILD)/$(1)/$(3).inputs
 endef
 
 # $(call flow_design,DESIGN,NETLIST,SDC,EXTRA_INPUTS,MACRO_LEFS,MACRO_GDS)
-# A design's own commands at a point of a back-end stage stand in
-# flow/DESIGN/POINT_hook.tcl, which the stage sources where it exists.
+# Every stage times the design, so the extra inputs (the partition's timing
+# views at the top) are in every stage's stamp. A design's own commands at a
+# point of a back-end stage stand in flow/DESIGN/POINT_hook.tcl, which the
+# stage sources where it exists.
 define flow_design
 $(call flow_stage,$(1),$(2),floorplan,$(2) $(3) flow/$(1)/floorplan.tcl $(4))
-$(call flow_stage,$(1),$(2),power,$(BUILD)/$(1)/floorplan/$(1).odb flow/$(1)/power.tcl)
-$(call flow_stage,$(1),$(2),scan,$(BUILD)/$(1)/power/$(1).odb)
-$(call flow_stage,$(1),$(2),global,$(BUILD)/$(1)/scan/$(1).odb flow/$(1)/scan.tcl $(wildcard flow/$(1)/global_hook.tcl))
-$(call flow_stage,$(1),$(2),repair,$(BUILD)/$(1)/global/$(1).odb flow/$(1)/eco.tcl)
-$(call flow_stage,$(1),$(2),place,$(BUILD)/$(1)/repair/$(1).odb)
-$(call flow_stage,$(1),$(2),cts,$(BUILD)/$(1)/place/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/cts*_hook.tcl))
-$(call flow_stage,$(1),$(2),global_route,$(BUILD)/$(1)/cts/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/global_route_hook.tcl))
-$(call flow_stage,$(1),$(2),route,$(BUILD)/$(1)/global_route/$(1).odb $(wildcard flow/$(1)/route_hook.tcl))
-$(call flow_stage,$(1),$(2),final,$(BUILD)/$(1)/route/$(1).odb $(wildcard flow/$(1)/final_hook.tcl))
+$(call flow_stage,$(1),$(2),power,$(BUILD)/$(1)/floorplan/$(1).odb flow/$(1)/power.tcl $(4))
+$(call flow_stage,$(1),$(2),scan,$(BUILD)/$(1)/power/$(1).odb $(4))
+$(call flow_stage,$(1),$(2),global,$(BUILD)/$(1)/scan/$(1).odb flow/$(1)/scan.tcl $(wildcard flow/$(1)/global_hook.tcl) $(4))
+$(call flow_stage,$(1),$(2),repair,$(BUILD)/$(1)/global/$(1).odb flow/$(1)/eco.tcl $(4))
+$(call flow_stage,$(1),$(2),place,$(BUILD)/$(1)/repair/$(1).odb $(4))
+$(call flow_stage,$(1),$(2),cts,$(BUILD)/$(1)/place/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/cts*_hook.tcl) $(4))
+$(call flow_stage,$(1),$(2),global_route,$(BUILD)/$(1)/cts/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/global_route_hook.tcl) $(4))
+$(call flow_stage,$(1),$(2),route,$(BUILD)/$(1)/global_route/$(1).odb $(wildcard flow/$(1)/route_hook.tcl) $(4))
+$(call flow_stage,$(1),$(2),final,$(BUILD)/$(1)/route/$(1).odb $(wildcard flow/$(1)/final_hook.tcl) $(4))
 
 # Parasitics of the final DEF by the extractor that sign-off runs. The layout
 # tool's own extraction splits a long wire into short pieces, and read the
