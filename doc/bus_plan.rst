@@ -205,18 +205,18 @@ The spine is a segmented track in the sense of the lecture notes *Digital Design
 
 Every wire in the plan has exactly one driver, at its upstream end. There is no tristate or bidirectional wire anywhere on the spine or the chains. This follows the course notes *FPGA Interconnect* (CEG5010 Reconfigurable Computing, The Chinese University of Hong Kong), part "Directional and Single-Driver Wires in FPGA Interconnect", slides "Tristate vs. Single-driver Wiring" and the summary that follows them, which report lower wire capacitance and no delay growth from fanout for single-driver wiring. The result chain shows the same choice. Each partition puts its word onto the chain through the multiplexer in front of its own hop register, which is the one driver of the next hop, instead of adding a second driver to a shared wire. The wires are also directional. The eastbound buses and the westbound chains never share a track, because the chains run through the partitions and across the channels while the eastbound buses keep to the spine.
 
-To be confirmed by the layout
------------------------------
+What the layout showed
+----------------------
 
-- The track use along the spine. Global routing of the top ends with a handful of gcell edges one track over their derated capacity, most of them in the spine between S0 and the pair 0 station, where the merge FIFOs stand.
-- The repeater spacing and the delays of the spans above, from timing with extracted parasitics.
-- The scan paths in the functional mode into partitions 6 and 7 and out of partitions 0 and 1, which the two levels' 400 ps scan budgets leave no time to cross the spine.
-- The clock skew between each station and the partitions that it feeds, against the partitions' 500 ps input budget and hold.
-- The merge input registers' position in the channel west of pair 0, and the chain pins' tracks at every crossing.
+- The track use along the spine. Global routing of the top ends with a few tens of gcell edges a track over the router's reserve, most of them in the gcell row under S0 that the south partitions' spine edge cuts in half, and the detailed router clears them (r13).
+- The repeater spacing. Three repeaters a wire on the trunk were too few, and five at about 90 um now hold it (see "Repeaters" above and the table below).
+- The scan paths in the functional mode into partitions 6 and 7 and out of partitions 0 and 1. The two levels' 400 ps scan budgets leave no time to cross the spine, so the functional mode cuts the paths from the scan pins into the chains, with a proof in the constraints, and the shift mode times every chain.
+- The clock skew between the stations. S0's registers see the edge some 90 ps after S1's at SS (r13), which the trunk's margin now covers.
+- The merge input registers' position. Placement spreads them over x 112 to 237 um rather than keeping them in the channel west of pair 0, so the last chain hop is up to about 150 um long (see the table below).
 
 As built
 --------
 
-The stations, spans and repeaters as the layout built them are measured on the routed top by ``make bus-plan``, which writes the rest of this section.
+The stations, spans and repeaters as the layout built them are measured on the routed top by ``make bus-plan``, which writes the rest of this section from the layout of the run that it names.
 
 .. include:: bus_plan_as_built.rst

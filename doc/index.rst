@@ -13,3 +13,4 @@ shaoyang-dms is the neural demosaic engine of a camera ISP, built in ASAP7 for a
    bus_plan
    integration
    design_review
+   release

@@ -6,7 +6,7 @@ shaoyang-dms is delivered as one hard block, ``dms_top``, of 832.464 x 208.44 um
 Hand-off views
 --------------
 
-Both levels are routed to GDS and signed off, each by its own whole run in both modes (run r11). ``make handoff`` builds the views below from a clean checkout, and a rebuild gives the same GDS files bit for bit (r10, r11).
+The block is handed over as release 1.0 (see :doc:`release`). ``make handoff`` writes every view below into ``build/handoff/`` from the routed layouts, with ``manifest.tsv`` naming each file's level, view, corner or mode, the stage that wrote it and its checksum. ``make handoff-check`` reads every view back as its user would, and runs at the end of ``make handoff`` (r14, r15).
 
 .. list-table::
    :header-rows: 1
@@ -17,23 +17,32 @@ Both levels are routed to GDS and signed off, each by its own whole run in both 
    * - GDS
      - the whole strip, with the eight partition instances merged in
      - the partition alone
-   * - DEF and netlist
-     - as routed
-     - as routed
+   * - LEF
+     - abstract with the signal pins on the west edge, the supply on its M9 straps and obstructions on the layers it uses
+     - abstract with outline, pins, supply straps and obstructions (see "The partition as a hard block")
+   * - Liberty
+     - slow and fast corners, functional mode
+     - slow, typical and fast corners, functional mode
+   * - netlist
+     - ``dms_top.v`` for timing, ``dms_top_pg.v`` with supply pins
+     - ``dms_partition.v`` for timing, ``dms_partition_pg.v`` with supply pins
    * - SPEF
      - slow, typical and fast, from one extraction
      - slow, typical and fast, from one extraction
    * - SDC
-     - functional mode, as the layout read it
-     - functional mode, as the layout read it
-   * - LEF
-     - not built yet
-     - abstract with outline, pins, supply straps and obstructions (see "The partition as a hard block")
-   * - Liberty
-     - not built yet
-     - slow, typical and fast corners, functional mode
+     - functional and shift mode
+     - functional and shift mode
 
-Until the top has a LEF and Liberty of its own, the strip can only be timed flat, from both netlists and both SPEF files, as the project's flat timing does. The SDC files written with the layouts hold the functional mode with the budgets' reference registers resolved. The constraints in ``constraints/`` give both modes, but they take the mean clock arrival from a Tcl procedure that the sign-off installation provides, so they run only where that is installed. The SRAMs have one timing view for every corner, so every arc through them is an estimate. The spine buses, their stations and layers are described in :doc:`bus_plan`.
+The timing netlists leave out fill, tap and decap cells, which have no timing view. The netlists with supply pins carry every instance. The SDC files are plain SDC with numeric values, written by the timer after the constraints were applied, and need nothing from the sign-off command. The constraints in ``constraints/`` take the mean clock arrival from a Tcl procedure that the sign-off installation provides, so they run only where that is installed. The SPEF files come from the same extractor that sign-off runs, and the platform has one set of extraction rules, so the three corners' files hold the same extraction. The SRAM cells are empty in both GDS files, because the kit has no layout for them, and they have one timing view for every corner, so every arc through them is an estimate. The spine buses, their stations and layers are described in :doc:`bus_plan`.
+
+The top's Liberty models are written without driving cells on the ports, so the chip's own drivers count once. In the functional mode the top's model keeps setup arcs from ``scan_in[0]`` to ``scan_in[7]`` and latest clock-to-output arcs to ``scan_out[0]`` to ``scan_out[7]``. These pass through the partitions' scan chains, which the block's own constraints leave untimed in that mode. A chip that times the block by its model should cut them in its functional SDC:
+
+.. code-block:: tcl
+
+   set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+   set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+Every other arc of the model agreed with the routed top within 0.6 ps at the ports that the read-back compares (r14).
 
 Pins and edges
 --------------
@@ -65,23 +74,23 @@ Clocks and resets
 
 ``clk`` runs at 889 ps (1.125 GHz) and ``reg_clk`` at 5 ns (200 MHz), with no phase relation between them. In scan shift both run at 4 ns. Neither is divided inside the block, and no port belongs to a divided clock. The top's registers see each clock some way behind its port:
 
-.. list-table:: Mean clock arrival at the top's own registers, from the port (r11)
+.. list-table:: Mean clock arrival at the top's own registers, from the port (r15)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``reg_clk``
    * - SS
-     - 477 ps
-     - 136 ps
+     - 628 ps
+     - 169 ps
    * - TT
-     - 371 ps
-     - 103 ps
+     - 473 ps
+     - 120 ps
    * - FF
-     - 313 ps
-     - 84 ps
+     - 380 ps
+     - 92 ps
 
-The port budgets in "Port budgets" in :doc:`spec` count from these mean arrivals, not from the clock port. At SS, for example, a tile stream input with its 355 ps budget may arrive up to 477 + 355 = 832 ps after the edge at the ``clk`` port, and hold counts from the same point, so it must not change before about 477 ps after that edge.
+The port budgets in "Port budgets" in :doc:`spec` count from these mean arrivals, not from the clock port. At SS, for example, a tile stream input with its 355 ps budget may arrive up to 628 + 355 = 983 ps after the edge at the ``clk`` port, and hold counts from the same point, so it must not change before about 628 ps after that edge. The arrivals move with every layout, so the chip should take them from the hand-off SDC of the release it uses.
 
 ``rst_n`` and ``reg_rst_n`` are active low and may change at any time. Each must stay low for at least its minimum length from "Resets" in :doc:`interface`, with its clock running throughout. Either may be used alone. At power-up both resets must be held until both clocks run, because no output is defined before a reset has acted once. The front end should keep ``raw_valid`` at 0 and the host should keep ``reg_req`` at 0 until then. What each reset clears is listed in "Resets" in :doc:`interface`. The weight banks survive a core reset, so the program need not be loaded again afterwards, but the run bit is cleared and must be set again.
 
@@ -90,9 +99,9 @@ In functional use ``test_mode`` and ``scan_en`` must be tied or driven to 0.
 Power connection
 ----------------
 
-The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The sign-off runs of r11 measure 1.370% in the top and 0.123% in a partition, 1.493% in all, with the worst spot at a clock buffer in the spine at pair 2. The chip's drop on the way to the feed points is outside that figure.
+The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The sign-off runs of r15 measure 1.177% in the top and 0.123% in a partition, 1.300% in all, with the worst spot at a clock buffer in the spine. The chip's drop on the way to the feed points is outside that figure.
 
-At the typical corner the top's sign-off run gives 438.5 mW on the workload bench (r11), about 0.63 A at 0.7 V. The SRAMs draw most of it, and their figures rest on typical-only views, so the total is an estimate. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
+At the typical corner the top's sign-off run gives 438.8 mW on the workload bench (r15), about 0.63 A at 0.7 V. The SRAMs draw most of it, and their figures rest on typical-only views, so the total is an estimate. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
 
 What the ports need
 -------------------
@@ -164,7 +173,7 @@ Crosstalk
 
 Crosstalk is not analysed at either level. Sign-off has no crosstalk check, so neither the delay that a switching neighbour adds to a wire nor the glitch that it puts on a quiet one has been measured, and every timing figure in these pages leaves it out. The layout's repair also runs without its crosstalk fixes at both levels. At the top they added about 6,000 buffers after global routing, which crowded the routes, and no limit asks for them (runs r08 and r09).
 
-The wires most exposed to it are the trunk of the eastbound buses. Its 208 wires (131 of the weight bus, 68 of the tile bus, 8 of the command bus and the partitions' reset) run side by side on M6 for about 521 um from S0 to S1, and S0 launches all of them on the same clock edge. A trunk bit from S0 to S1 is also the top's worst setup path, with 24.5 ps to spare at sign-off (r11). How much of that margin a pair of neighbours switching the other way would take has not been estimated.
+The wires most exposed to it are the trunk of the eastbound buses. Its 208 wires (131 of the weight bus, 68 of the tile bus, 8 of the command bus and the partitions' reset) run side by side on M6 for about 521 um from S0 to S1, and S0 launches all of them on the same clock edge. Five planned repeaters cut each wire into spans of about 90 um, so a wire runs beside the same neighbours for one span at a time, and the trunk's worst bit keeps about 77 ps to spare with sign-off's parasitics (r15). How much of that margin a pair of neighbours switching the other way would take has not been estimated.
 
 The layout does the following on these layers today:
 

@@ -118,7 +118,7 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - :doc:`r11_signoff_both_levels`
    * - r11
      - dms_top
-     - whole sign-off, second run: 28 passed, sdc failed
+     - whole sign-off, third run: SIGNOFF PASS (the second failed only sdc)
      - +24.5
      - 0
      - +5.7 (FF)
@@ -126,11 +126,61 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      -
      - :doc:`r11_signoff_both_levels`
+   * - r12
+     - both
+     - one make signoff from a clean checkout, layouts of r11: SIGNOFF PASS at both levels, 12 own checks passed
+     - +24.5 (top)
+     - 0
+     - +5.7 (top, FF)
+     - 2 markers at global route
+     - 0
+     -
+     - :doc:`r12_clean_signoff`
+   * - r13
+     - dms_top
+     - trials of the planned trunk repeaters and of the final extraction, to GDS
+     - +44.2 (flow, sign-off's extractor)
+     - 0
+     - +5.8 (FF)
+     - 41 markers at global route
+     - 0
+     -
+     - :doc:`r13_trunk_and_extraction`
+   * - r14
+     - both
+     - hand-off views of the r11 layouts and their read-back
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r14_handoff_views`
+   * - r15
+     - both
+     - one make signoff from a clean checkout, planned trunk repeaters: SIGNOFF PASS at both levels, 12 own checks passed
+     - +37.6 (top)
+     - 0
+     - +4.2 (top, FF)
+     - 41 markers at global route
+     - 0
+     -
+     - :doc:`r15_clean_signoff_trunk`
+   * - r16
+     - both
+     - one make signoff from a clean checkout, via resistances in the final extraction, top hold repair at 22 ps: partition SIGNOFF PASS, top fails ir
+     - +38.7 (top)
+     - 0
+     - +11.1 (top, FF)
+     - 13 markers at global route
+     - 0
+     -
+     - :doc:`r16_via_resistance`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, and ``dms_partition_signoff.txt`` holds the verdict lines of the partition's last whole run.
 
-The pictures ``dms_partition_placed.png`` and ``dms_top_placed.png`` are generated: ``make pictures`` draws them from the placed DEFs and reduces them for this folder.
+The pictures ``dms_partition_placed.png``, ``dms_top_placed.png`` and ``dms_top_routed.png`` are generated: ``make pictures`` draws them from the placed DEFs and the top's final DEF and reduces them for this folder. The routed picture in this folder is of the release layout, r15.
 
-``timing_compare.txt`` is generated too, by ``make timing-compare COMPARE_RUN=r11``. It lists the worst setup and hold paths of both levels as the layout flow's parasitics and sign-off's give them, side by side in the same timer, with sign-off's own figures and the worst hold paths of flat timing.
+``timing_compare.txt`` is generated too, by ``make timing-compare COMPARE_RUN=r15``. It lists the worst setup and hold paths of both levels as the layout flow's parasitics and sign-off's give them, side by side in the same timer, with sign-off's own figures and the worst hold paths of flat timing.

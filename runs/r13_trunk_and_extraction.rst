@@ -78,7 +78,7 @@ The kept layout has 1,040 repeaters at x 218.2, 296.0, 398.8, 480.1 and 561.4 um
    worst slack min 5.8
    u_merge.output_tile[0]$_SDFFE_PP0P_/D (SDFHx2_ASAP7_75t_SL) 1405.0 1360.7   44.2 (MET)
 
-The kept trial was run twice and gave the same figures. Sign-off's figures on the final layout come from the whole run of r15.
+The kept trial was run twice and gave the same figures. Sign-off's whole run on this layout, r15, gives +37.6 ps setup and +4.2 ps hold, and r16 closes the last gap between the flow's extraction and sign-off's.
 
 The top's global routes
 -----------------------

@@ -18,16 +18,16 @@ dms_partition,wire_length_um,164463
 dms_top,bench_activity_end_ns,297076
 dms_top,bench_activity_start_ns,185904
 dms_top,bench_batch_cycles,61635
-dms_top,cell_area_um2,3756.42
+dms_top,cell_area_um2,3868.32
 dms_top,core_area_um2,173069
 dms_top,die_area_um2,173519
 dms_top,excepted_endpoints,2767
 dms_top,exceptions,19
-dms_top,hold_slack_ns,0.005724
+dms_top,hold_slack_ns,0.004238
 dms_top,max_delays_ns,0.889
 dms_top,period_ns,0.889
-dms_top,power_mw,438.471
-dms_top,setup_slack_ns,0.024501
+dms_top,power_mw,438.777
+dms_top,setup_slack_ns,0.037648
 dms_top,synth_cells,12982
 dms_top,timed_endpoints,31918
-dms_top,wire_length_um,446466
+dms_top,wire_length_um,453169
