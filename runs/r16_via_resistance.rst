@@ -44,10 +44,12 @@ The new partition views moved the top's hold. In a trial with the common hold ma
 The miss
 --------
 
-The partition gave SIGNOFF PASS. The top failed its static IR check:
+The partition gave SIGNOFF PASS. The top failed its static IR check and passed every other, and ``make signoff`` stopped there after 5,639 s:
 
 .. code-block:: text
 
+   SIGNOFF PASS dms_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL dms_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
    FAIL  ir           0 of 2 items passed, 898 s
            fail drop/VDD: 1.747 % (at most 1.7), 12.2 mV at clkbuf_4_1__f_clk (563.328, 104.22)
            fail drop/VSS: 1.7229 % (at most 1.7), 12.1 mV at clkbuf_4_1__f_clk (563.328, 103.95)
