@@ -55,7 +55,15 @@ $(call flow_stage,$(1),$(2),place,$(BUILD)/$(1)/repair/$(1).odb $(4))
 $(call flow_stage,$(1),$(2),cts,$(BUILD)/$(1)/place/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/cts*_hook.tcl) $(4))
 $(call flow_stage,$(1),$(2),global_route,$(BUILD)/$(1)/cts/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/global_route_hook.tcl) $(4))
 $(call flow_stage,$(1),$(2),route,$(BUILD)/$(1)/global_route/$(1).odb $(wildcard flow/$(1)/route_hook.tcl) $(4))
-$(call flow_stage,$(1),$(2),final,$(BUILD)/$(1)/route/$(1).odb $(wildcard flow/$(1)/final_hook.tcl) $(4))
+$(call flow_stage,$(1),$(2),final_repair,$(BUILD)/$(1)/route/$(1).odb $(BUILD)/$(1)/route/$(1)_slow.spef flow/$(1)/eco.tcl $(4))
+$(call flow_stage,$(1),$(2),final,$(BUILD)/$(1)/final_repair/$(1).odb $(wildcard flow/$(1)/final_hook.tcl) $(4))
+
+# Parasitics of the routed DEF by sign-off's extractor, for the hold repair
+# that times the layout as the final timing does
+$(BUILD)/$(1)/route/$(1)_slow.spef: $(BUILD)/$(1)/route/$(1).odb flow/stages/extract.tcl
+	FLOW_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(5)" FLOW_DEF=$$(@D)/$(1).def FLOW_OUT=$$(@D) FLOW_DESIGN=$(1) \
+	  $(FLOW_EXTRACTOR) -no_init -threads 1 -exit flow/stages/extract.tcl > $$(@D)/extract.log 2>&1 \
+	  || { tail -n 30 $$(@D)/extract.log; exit 1; }
 
 # Parasitics of the final DEF by the extractor that sign-off runs. The layout
 # tool's own extraction splits a long wire into short pieces, and read the

@@ -8,8 +8,8 @@ set ::setup_margin 0
 # only keeps repair from filling the rest
 set ::repair_max_utilization 95
 
-# Hold aims 22 ps above zero. The stages time both corners in one session,
-# and there the result chains' hops into the merge read up to 13 ps better
-# at FF than in a session of the fast corner alone, as the final timing and
-# sign-off read them (r16).
-set ::hold_margin 22
+# Hold keeps the common margin of 10 ps. The routed repair reads the top's
+# hold about 13 ps better than sign-off's extraction does, on the long clock
+# branches, and the final_repair stage mends on sign-off's parasitics the ends
+# that then miss the margin (r17). Aiming the routed repair at 22 ps instead,
+# as r16 did, took 6,844 hold buffers against 3,811 now.

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 
 set ::clock_tree_built 1
-load_stage route {slow fast}
+load_stage final_repair {slow fast}
 
 # Fill every row, which the stream checks need
 design_hook final
