@@ -94,3 +94,38 @@ foreach name {station_s0 station_pair_0} {
   }
   puts "spine: $k trunk repeaters spread over $name"
 }
+
+# Clock buffers clear of the pin groups
+# Over each pin group the power stage takes the spine's M5 straps off, and the
+# rails there are fed only from the straps on either side, up to 12 um away.
+# A clock buffer draws some fifty times a repeater's power: in r16 a BUFx24
+# and a BUFx8 of the tree stood in one row inside pair 2's group, and that
+# row's rail dropped 11 mV, against 1 mV elsewhere in the group, which took
+# the top over its static drop limit. Every clock buffer that the tree puts
+# into a group's span in the spine moves to the nearer side of it, a few
+# sites clear, and the stage's legalization puts it on a site there.
+set spine_low [dbu $::partition_height]
+set spine_high [dbu [expr {$::partition_height + $::spine_height}]]
+set clear [dbu 1.5]
+set moved 0
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] <= $spine_low || [$box yMin] >= $spine_high} {
+    continue
+  }
+  foreach group [pin_group_spans] {
+    lassign $group low high
+    if {[$box xMax] > $low && [$box xMin] < $high} {
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set west [expr {$low - $clear - $width}]
+      set east [expr {$high + $clear}]
+      set x [expr {[$box xMin] - $west < $east - [$box xMin] ? $west : $east}]
+      $inst setLocation $x [lindex [$inst getLocation] 1]
+      incr moved
+    }
+  }
+}
+puts "spine: $moved clock buffers moved off the pin groups"

@@ -61,24 +61,7 @@ pdngen
 # detours around them overflowed the global routes beside the stations. Over
 # each pin group's width the spine's M5 straps go, with the via stacks under
 # them, and the rails there are fed from the straps on either side.
-set partition_master [[ord::get_db] findMaster dms_partition]
-set pin_low 1e9
-set pin_high -1e9
-foreach mterm [$partition_master getMTerms] {
-  if {[$mterm getSigType] in {POWER GROUND} || [string match chain_* [$mterm getName]]} {
-    continue
-  }
-  set box [$mterm getBBox]
-  set pin_low [expr {min($pin_low, [$box xMin])}]
-  set pin_high [expr {max($pin_high, [$box xMax])}]
-}
-set groups {}
-foreach inst [insts_of_master dms_partition] {
-  if {[$inst getOrient] eq "R0"} {
-    set x [lindex [$inst getOrigin] 0]
-    lappend groups [list [expr {$x + $pin_low - [dbu 0.2]}] [expr {$x + $pin_high + [dbu 0.2]}]]
-  }
-}
+set groups [pin_group_spans]
 set spine_low [dbu $::partition_height]
 set spine_high [dbu [expr {$::partition_height + $::spine_height}]]
 set removed 0

@@ -97,3 +97,29 @@ set ::image_density_map 1
 # worse (r13). The detailed router clears them, and the route stage stops at
 # any violation it leaves.
 set ::route_overflow_limit 60
+
+# Spans in x of the partitions' spine-side pin groups, in database units, with
+# 0.2 um on either side. The power stage takes the spine's M5 straps off them,
+# so the rails there are fed only from the straps on either side, and the
+# planned repeaters keep out of them.
+proc pin_group_spans {} {
+  set partition_master [[ord::get_db] findMaster dms_partition]
+  set pin_low 1e9
+  set pin_high -1e9
+  foreach mterm [$partition_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND} || [string match chain_* [$mterm getName]]} {
+      continue
+    }
+    set box [$mterm getBBox]
+    set pin_low [expr {min($pin_low, [$box xMin])}]
+    set pin_high [expr {max($pin_high, [$box xMax])}]
+  }
+  set groups {}
+  foreach inst [insts_of_master dms_partition] {
+    if {[$inst getOrient] eq "R0"} {
+      set x [lindex [$inst getOrigin] 0]
+      lappend groups [list [expr {$x + $pin_low - [dbu 0.2]}] [expr {$x + $pin_high + [dbu 0.2]}]]
+    }
+  }
+  return $groups
+}
