@@ -89,19 +89,10 @@ set ::sync_first_stage *stage_1*
 # their density
 set ::image_density_map 1
 
-# Global routing of the top ends with some 40 markers a track over the
-# router's reserve, 33 of them in the gcell row that the south partitions'
-# spine edge cuts in half, under S0. The output nets of S0's bottom registers
-# are held to M6 with the rest of the trunk and run there, below the lowest
-# M6 straps. Freeing their layers or fencing their drivers into S0 made it
-# worse (r13). The detailed router clears them, and the route stage stops at
-# any violation it leaves.
-set ::route_overflow_limit 60
-
 # Spans in x of the partitions' spine-side pin groups, in database units, with
 # 0.2 um on either side. The power stage takes the spine's M5 straps off them,
 # so the rails there are fed only from the straps on either side, and the
-# planned repeaters keep out of them.
+# clock tree's stage keeps its buffers off them.
 proc pin_group_spans {} {
   set partition_master [[ord::get_db] findMaster dms_partition]
   set pin_low 1e9
