@@ -120,7 +120,14 @@ endef
 PARTITION_MACRO_LEFS := $(foreach macro,$(PARTITION_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 TOP_MACRO_LEFS := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_VIEWS)/dms_partition.lef
 $(eval $(call flow_design,dms_partition,$(PARTITION_NETLIST),constraints/dms_partition.sdc,,$(PARTITION_MACRO_LEFS),))
-$(eval $(call flow_design,dms_top,$(TOP_NETLIST),constraints/dms_top.sdc,$(PARTITION_VIEWS)/dms_partition_slow.lib,$(TOP_MACRO_LEFS),$(BUILD)/dms_partition/final/dms_partition.gds))
+# The top's stream-out reads the kit's GDS before the partition's, so the
+# partition's copy of each kit cell is emptied first: each cell is then
+# defined once in the top's GDS (215 cells held their shapes twice in r15).
+PARTITION_OWN_GDS := $(BUILD)/dms_top/streams/dms_partition.gds
+$(PARTITION_OWN_GDS): $(BUILD)/dms_partition/final/dms_partition.gds scripts/gds_own_cells.py
+	mkdir -p $(@D)
+	python3 scripts/gds_own_cells.py $< --library $(FLOW_CELL_GDS) -o $@
+$(eval $(call flow_design,dms_top,$(TOP_NETLIST),constraints/dms_top.sdc,$(PARTITION_VIEWS)/dms_partition_slow.lib,$(TOP_MACRO_LEFS),$(PARTITION_OWN_GDS)))
 
 # Partition views for the top, from the final layout and its parasitics, one
 # session a corner, so that each view keeps its own corner's delays

@@ -227,6 +227,11 @@ def check_lef(level, lef_path, netlist_path, problems, notes):
     return width, height
 
 
+def block_name(name):
+    """A cell's name in the partition's own GDS, from its name in either stream."""
+    return name.removeprefix('dms_partition__')
+
+
 def geometry(layout, cell):
     """Merged shapes and texts of one cell by layer, and its instances."""
     shapes = {}
@@ -235,7 +240,7 @@ def geometry(layout, cell):
         texts = sorted({str(text) for text in cell.shapes(index).each(kdb.Shapes.STexts)})
         if not region.is_empty() or texts:
             shapes[str(layout.get_info(index))] = (region.merged(), texts)
-    instances = sorted((layout.cell(instance.cell_index).name, str(instance.trans), instance.size())
+    instances = sorted((block_name(layout.cell(instance.cell_index).name), str(instance.trans), instance.size())
                        for instance in cell.each_inst())
     return shapes, instances
 
@@ -282,24 +287,35 @@ def check_gds(folder, sizes, problems, notes):
     # the partition's own stream
     partition_layout = layouts['dms_partition']
     partition = partition_layout.top_cell()
+    # The top's stream-out names the partition's vias after the partition
+    # (scripts/gds_own_cells.py), as its own vias bear the same names.
     names = ['dms_partition'] + sorted({partition_layout.cell(index).name for index in partition.called_cells()})
+
+    def top_name(name):
+        return f'dms_partition__{name}' if name.startswith('VIA_') else name
+
+    def shape_count(layout, cell):
+        return sum(cell.shapes(index).size() for index in layout.layer_indexes())
+
     differing = []
+    repeated = []
     for name in names:
-        other = top_layout.cell(name)
+        other = top_layout.cell(top_name(name))
         if other is None or not same_geometry(partition_layout, partition_layout.cell(name), top_layout, other):
             differing.append(name)
+        elif shape_count(top_layout, other) > shape_count(partition_layout, partition_layout.cell(name)):
+            repeated.append(name)
     if differing:
         problems.append(f'{len(differing)} cells of the partition differ in the top: {" ".join(differing[:5])}')
-    repeated = sum(1 for name in names[1:]
-                   if sum(top_layout.cell(name).shapes(index).size() for index in top_layout.layer_indexes())
-                   > sum(partition_layout.cell(name).shapes(index).size() for index in partition_layout.layer_indexes()))
+    if repeated:
+        problems.append(f'{len(repeated)} cells of the partition hold shapes twice in the top: {" ".join(repeated[:5])}')
 
     empty = sorted({cell.name for layout in layouts.values() for cell in layout.each_cell() if cell.is_empty()})
     unexpected = [name for name in empty if not EMPTY_ALLOWED.match(name)]
     if unexpected:
         problems.append(f'cells without layout: {" ".join(unexpected)}')
     notes.append(f'GDS: {placed} partitions in the strip, {len(names) - len(differing)} of {len(names)} partition cells '
-                 f'alike in both streams, {repeated} with repeated shapes in the top, empty cells {" ".join(empty)}')
+                 f'alike in both streams, {len(repeated)} with repeated shapes in the top, empty cells {" ".join(empty)}')
 
 
 def main():
