@@ -6,7 +6,8 @@ HANDOFF_TIMEOUT := 900
 HANDOFF_LEVELS := dms_partition dms_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODEL_CORNERS := slow fast
+HANDOFF_MODEL_CORNERS := slow typical fast
+HANDOFF_SHIFT_MODEL_CORNERS := slow fast
 
 .PHONY: handoff handoff-check
 
@@ -66,22 +67,26 @@ HANDOFF_WRITTEN += $(HANDOFF)/$(1)_$(2).sdc
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
 
-# Timing models of the top in functional mode, one session a corner with the
-# partition's view of that corner. They are written without the ports'
-# driving cells, which their user gives with the chip's own drivers: with
-# them, every arc would also count the clock port's driver.
-$(BUILD)/dms_top/handoff/dms_top_func_undriven.sdc: $(HANDOFF)/dms_top_func.sdc
+# Timing models of the top, one session a corner with the partition's view of
+# that corner: the functional mode at every corner (the typical one for the
+# chip's power analysis), and the shift mode at slow and fast for chip-level
+# scan through the strip. They are written without the ports' driving cells,
+# which their user gives with the chip's own drivers: with them, every arc
+# would also count the clock port's driver.
+$(BUILD)/dms_top/handoff/dms_top_%_undriven.sdc: $(HANDOFF)/dms_top_%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# $(call handoff_model,CORNER)
+# $(call handoff_model,CORNER,MODE,FILE)
 define handoff_model
-$(HANDOFF)/dms_top_$(1).lib: $(BUILD)/dms_top/final/dms_top.odb $(BUILD)/dms_top/handoff/dms_top_func_undriven.sdc \
+$(HANDOFF)/$(3): $(BUILD)/dms_top/final/dms_top.odb $(BUILD)/dms_top/handoff/dms_top_$(2)_undriven.sdc \
   $(PARTITION_VIEWS)/dms_partition_slow.lib $(call handoff_inputs,dms_top)
-	$(call handoff_session,dms_top,model,model_$(1),FLOW_CORNER=$(1),$(HANDOFF)/dms_top_$(1).lib)
-HANDOFF_WRITTEN += $(HANDOFF)/dms_top_$(1).lib
+	$(call handoff_session,dms_top,model,model_$(2)_$(1),FLOW_CORNER=$(1) FLOW_MODEL_MODE=$(2) \
+	  FLOW_MODEL_SDC=$(BUILD)/dms_top/handoff/dms_top_$(2)_undriven.sdc FLOW_MODEL_FILE=$(3),$(HANDOFF)/$(3))
+HANDOFF_WRITTEN += $(HANDOFF)/$(3)
 endef
-$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_model,$(corner))))
+$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_model,$(corner),func,dms_top_$(corner).lib)))
+$(foreach corner,$(HANDOFF_SHIFT_MODEL_CORNERS),$(eval $(call handoff_model,$(corner),shift,dms_top_shift_$(corner).lib)))
 
 # The manifest names each file with its level, corner or mode and the stage
 # that wrote it
@@ -107,6 +112,9 @@ HANDOFF_MODEL_PORTS := reg_clk:reg_req reg_clk:reg_write reg_clk:reg_addr[0] reg
   clk:raw_valid clk:raw_first clk:raw_data[0] clk:raw_ready \
   clk:rgb_ready clk:rgb_valid clk:rgb_last clk:rgb_data[0] \
   clk:scan_in[0] clk:scan_in[9] reg_clk:scan_in[10] clk:scan_out[0] clk:scan_out[9] reg_clk:scan_out[10]
+# Ports of the shift mode: the chains' ends and the scan enable
+HANDOFF_SHIFT_MODEL_PORTS := clk:scan_in[0] clk:scan_in[9] reg_clk:scan_in[10] clk:scan_out[0] clk:scan_out[9] \
+  reg_clk:scan_out[10] clk:scan_en
 HANDOFF_MODEL_TOLERANCE := 2
 
 HANDOFF_CHECK_STEPS := handoff-check-manifest handoff-check-sdc handoff-check-layout handoff-check-timing \
@@ -170,22 +178,29 @@ handoff-check-supply:
 	done; \
 	test $$failed -eq 0
 
-# The model in the timer, as one instance in a shell with the top's ports,
-# against the routed netlist, both under the functional constraints without
+# Each model in the timer, as one instance in a shell with the top's ports,
+# against the routed netlist, both under its mode's constraints without
 # driving cells, as the model was written
+# $(call handoff_model_check,CORNER,MODE,FILE,PORTS)
+define handoff_model_check
+	  tag=$(2)_$(1); \
+	  for subject in routed model; do \
+	    $(call handoff_reading,scripts/handoff_ports.tcl,$(HANDOFF_CHECK_WORK)/model/$${subject}_$$tag.log,handoff_ports $$subject $(1), \
+	      HANDOFF_DIR=$(HANDOFF_CHECKED) HANDOFF_SUBJECT=$$subject HANDOFF_CORNER=$(1) HANDOFF_MODEL_FILE=$(3) \
+	      HANDOFF_SDC=$(HANDOFF_CHECK_WORK)/model/dms_top_$(2)_undriven.sdc HANDOFF_PORTS='$(4)' \
+	      HANDOFF_OUTPUT=$(HANDOFF_CHECK_WORK)/model/$${subject}_$$tag.tsv); \
+	  done; \
+	  python3 scripts/handoff_model.py --corner $(2):$(1) --tolerance $(HANDOFF_MODEL_TOLERANCE) \
+	    --routed $(HANDOFF_CHECK_WORK)/model/routed_$$tag.tsv --model $(HANDOFF_CHECK_WORK)/model/model_$$tag.tsv \
+	    -o $(HANDOFF_CHECK_WORK)/model/compare_$$tag.tsv || failed=1;
+endef
+
 handoff-check-model:
 	@rm -rf $(HANDOFF_CHECK_WORK)/model && mkdir -p $(HANDOFF_CHECK_WORK)/model
-	@grep -v '^set_driving_cell' $(HANDOFF_CHECKED)/dms_top_func.sdc > $(HANDOFF_CHECK_WORK)/model/dms_top_func_undriven.sdc
+	@for mode in $(HANDOFF_MODES); do \
+	  grep -v '^set_driving_cell' $(HANDOFF_CHECKED)/dms_top_$$mode.sdc > $(HANDOFF_CHECK_WORK)/model/dms_top_$${mode}_undriven.sdc; \
+	done
 	@failed=0; \
-	for corner in $(HANDOFF_MODEL_CORNERS); do \
-	  for subject in routed model; do \
-	    $(call handoff_reading,scripts/handoff_ports.tcl,$(HANDOFF_CHECK_WORK)/model/$${subject}_$$corner.log,handoff_ports $$subject $$corner, \
-	      HANDOFF_DIR=$(HANDOFF_CHECKED) HANDOFF_SUBJECT=$$subject HANDOFF_CORNER=$$corner \
-	      HANDOFF_SDC=$(HANDOFF_CHECK_WORK)/model/dms_top_func_undriven.sdc HANDOFF_PORTS='$(HANDOFF_MODEL_PORTS)' \
-	      HANDOFF_OUTPUT=$(HANDOFF_CHECK_WORK)/model/$${subject}_$$corner.tsv); \
-	  done; \
-	  python3 scripts/handoff_model.py --corner $$corner --tolerance $(HANDOFF_MODEL_TOLERANCE) \
-	    --routed $(HANDOFF_CHECK_WORK)/model/routed_$$corner.tsv --model $(HANDOFF_CHECK_WORK)/model/model_$$corner.tsv \
-	    -o $(HANDOFF_CHECK_WORK)/model/compare_$$corner.tsv || failed=1; \
-	done; \
+	$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_model_check,$(corner),func,dms_top_$(corner).lib,$(HANDOFF_MODEL_PORTS))) \
+	$(foreach corner,$(HANDOFF_SHIFT_MODEL_CORNERS),$(call handoff_model_check,$(corner),shift,dms_top_shift_$(corner).lib,$(HANDOFF_SHIFT_MODEL_PORTS))) \
 	test $$failed -eq 0

@@ -38,8 +38,8 @@ def describe(name):
             view = "pg_netlist"
         else:
             raise ValueError(f"unknown part {tag} in {name}")
-    # Timing models are written in functional mode only
-    if view == "Liberty":
+    # A timing model without a mode in its name is the functional one
+    if view == "Liberty" and mode == "-":
         mode = "func"
     return level, view, corner, mode
 

@@ -27,11 +27,16 @@ if {$subject ni {routed model}} {
   puts "FAIL handoff_ports: HANDOFF_SUBJECT must be routed or model, not $subject"
   exit 1
 }
-if {![dict exists {slow SS fast FF} $corner]} {
-  puts "FAIL handoff_ports: corner $corner, expected slow or fast"
+if {![dict exists {slow SS typical TT fast FF} $corner]} {
+  puts "FAIL handoff_ports: corner $corner, expected slow, typical or fast"
   exit 1
 }
-set code [dict get {slow SS fast FF} $corner]
+set code [dict get {slow SS typical TT fast FF} $corner]
+# The model of the mode being compared
+set model_file dms_top_$corner.lib
+if {[info exists ::env(HANDOFF_MODEL_FILE)] && $::env(HANDOFF_MODEL_FILE) ne ""} {
+  set model_file $::env(HANDOFF_MODEL_FILE)
+}
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 set_thread_count 4
 
@@ -75,7 +80,7 @@ if {$subject eq "routed"} {
   # The model as a user times it: one instance of the model's cell in a
   # shell with the top's ports
   read_lef [need_file [file join $folder dms_top.lef]]
-  read_liberty [need_file [file join $folder dms_top_$corner.lib]]
+  read_liberty [need_file [file join $folder $model_file]]
   set shell [file join [file dirname $output] dms_top_model_$corner.v]
   set channel [open $shell w]
   puts $channel "module dms_top_model ([join [lmap port $declarations {lindex $port 2}] {, }]);"

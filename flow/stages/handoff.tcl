@@ -64,10 +64,11 @@ switch $view {
     read_db [stage_db final]
     read_spef [file join [stage_dir final] ${::flow_design}_$::corner.spef]
 
-    # Functional constraints without driving cells
-    read_sdc [flow_setting FLOW_MODEL_SDC [file join $work ${::flow_design}_func_undriven.sdc]]
-    write_timing_model -library_name ${::flow_design}_$::corner \
-      [file join $folder ${::flow_design}_$::corner.lib]
+    # The mode's constraints without driving cells
+    set mode [flow_setting FLOW_MODEL_MODE func]
+    read_sdc [flow_setting FLOW_MODEL_SDC [file join $work ${::flow_design}_${mode}_undriven.sdc]]
+    set file [flow_setting FLOW_MODEL_FILE ${::flow_design}_$::corner.lib]
+    write_timing_model -library_name [file rootname $file] [file join $folder $file]
   }
 
   default {
