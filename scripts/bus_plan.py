@@ -13,7 +13,7 @@ SPANS = [
     ('output-s0', 'output registers to S0', 1, 'about 50 um, 40 ps'),
     ('s0-pair_0', 'S0 to the pair 0 station', 1, 'tap at about 83 um'),
     ('s0-pair_1', 'S0 to the pair 1 station', 1, 'tap at about 258 um'),
-    ('s0-s1', 'S0 to S1', 1, 'about 521 um, 420 ps, 3 repeaters'),
+    ('s0-s1', 'S0 to S1', 1, 'about 521 um, 420 ps, 5 repeaters about 90 um apart'),
     ('pair_0-pins', 'pair 0 station to partitions 0 and 1', 2, 'about 25 um, 20 ps'),
     ('pair_1-pins', 'pair 1 station to partitions 2 and 3', 2, 'about 25 um, 20 ps'),
     ('s1-pair_2', 'S1 to partitions 4 and 5', 2, 'about 90 um, 70 ps'),
@@ -35,9 +35,10 @@ CHAIN_PLAN = {
     'merge': 'as short as a crossing',
 }
 
-PLAN_SPACING = 'about 150 um on M6'
+PLAN_SPACING = 'about 90 um on M6 (150 at first)'
+PLAN_TRUNK_REPEATERS = '5 (3 at first)'
 PLAN_SLEW = 'near 60 ps'
-PLAN_REPEATERS = 'about 1,000'
+PLAN_REPEATERS = 'about 1,040 on the trunk, and what repair adds elsewhere'
 KIT_INFIX = '_ASAP7_75t'
 
 
@@ -249,7 +250,7 @@ def write_document(arguments, spans, positions):
         ['S0 to S1, median length', 'about 521 um', f'{number(statistics.median(span.length for span in trunk))} um'],
         ['S0 to S1, worst wire by delay', 'about 420 ps',
          f'{number(trunk_worst.delay)} ps ({wire_name(trunk_worst.key)}, {number(trunk_worst.length)} um)'],
-        ['repeaters on each wire from S0 to S1', '3',
+        ['repeaters on each wire from S0 to S1', PLAN_TRUNK_REPEATERS,
          f'median {statistics.median(len(span.repeaters) for span in trunk):.0f}, '
          f'{min(len(span.repeaters) for span in trunk)} to {max(len(span.repeaters) for span in trunk)}'],
         ['repeater spacing on the trunk', PLAN_SPACING,
