@@ -6,7 +6,7 @@ shaoyang-dms is delivered as one hard block, ``dms_top``, of 832.464 x 208.44 um
 Hand-off views
 --------------
 
-The block is handed over as release 1.0 (see :doc:`release`). ``make handoff`` writes every view below into ``build/handoff/`` from the routed layouts, with ``manifest.tsv`` naming each file's level, view, corner or mode, the stage that wrote it and its checksum. ``make handoff-check`` reads every view back as its user would, and runs at the end of ``make handoff`` (r14, r15).
+The block is handed over as release 1.1 (see :doc:`release`). ``make handoff`` writes every view below into ``build/handoff/`` from the routed layouts, with ``manifest.tsv`` naming each file's level, view, corner or mode, the stage that wrote it and its checksum. ``make handoff-check`` reads every view back as its user would, and runs at the end of ``make handoff`` (r14, r15, r17, r19).
 
 .. list-table::
    :header-rows: 1
@@ -15,25 +15,25 @@ The block is handed over as release 1.0 (see :doc:`release`). ``make handoff`` w
      - ``dms_top``
      - ``dms_partition``
    * - GDS
-     - the whole strip, with the eight partition instances merged in
+     - the whole strip, with the eight partition instances merged in, each cell defined once
      - the partition alone
    * - LEF
      - abstract with the signal pins on the west edge, the supply on its M9 straps and obstructions on the layers it uses
      - abstract with outline, pins, supply straps and obstructions (see "The partition as a hard block")
    * - Liberty
-     - slow and fast corners, functional mode
+     - slow, typical and fast corners in functional mode (``dms_top_CORNER.lib``); slow and fast in shift mode (``dms_top_shift_CORNER.lib``)
      - slow, typical and fast corners, functional mode
    * - netlist
      - ``dms_top.v`` for timing, ``dms_top_pg.v`` with supply pins
      - ``dms_partition.v`` for timing, ``dms_partition_pg.v`` with supply pins
    * - SPEF
-     - slow, typical and fast, from one extraction
-     - slow, typical and fast, from one extraction
+     - slow, typical and fast, from one extraction, equal to sign-off's
+     - slow, typical and fast, from one extraction, equal to sign-off's
    * - SDC
      - functional and shift mode
      - functional and shift mode
 
-The timing netlists leave out fill, tap and decap cells, which have no timing view. The netlists with supply pins carry every instance. The SDC files are plain SDC with numeric values, written by the timer after the constraints were applied, and need nothing from the sign-off command. The constraints in ``constraints/`` take the mean clock arrival from a Tcl procedure that the sign-off installation provides, so they run only where that is installed. The SPEF files come from the same extractor that sign-off runs, and the platform has one set of extraction rules, so the three corners' files hold the same extraction. The SRAM cells are empty in both GDS files, because the kit has no layout for them, and they have one timing view for every corner, so every arc through them is an estimate. The spine buses, their stations and layers are described in :doc:`bus_plan`.
+The timing netlists leave out fill, tap and decap cells, which have no timing view. The netlists with supply pins carry every instance. The SDC files are plain SDC with numeric values, written by the timer after the constraints were applied, and need nothing from the sign-off command. The constraints in ``constraints/`` take the mean clock arrival from a Tcl procedure that the sign-off installation provides, so they run only where that is installed. The SPEF files come from the same extractor that sign-off runs, with the platform's via resistances, and equal sign-off's parasitics line for line but for the time stamp (r18). The platform has one set of extraction rules, so the three corners' files hold the same extraction. The SRAM cells are empty in both GDS files, because the kit has no layout for them, and they have one timing view for every corner, so every arc through them is an estimate. The spine buses, their stations and layers are described in :doc:`bus_plan`.
 
 The top's Liberty models are written without driving cells on the ports, so the chip's own drivers count once. In the functional mode the top's model keeps setup arcs from ``scan_in[0]`` to ``scan_in[7]`` and latest clock-to-output arcs to ``scan_out[0]`` to ``scan_out[7]``. These pass through the partitions' scan chains, which the block's own constraints leave untimed in that mode. A chip that times the block by its model should cut them in its functional SDC:
 
@@ -42,7 +42,7 @@ The top's Liberty models are written without driving cells on the ports, so the 
    set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
    set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-Every other arc of the model agreed with the routed top within 0.6 ps at the ports that the read-back compares (r14).
+Every other arc of the model agreed with the routed top within 0.6 ps at the ports that the read-back compares (r14). The typical model serves the chip's power analysis. The shift-mode models time chip-level scan through the strip, under the block's shift constraints: they hold the arcs of ``scan_in``, ``scan_out`` and ``scan_en`` that the functional models cut, and agree with the routed top within 0.8 ps at the seven scan ports compared (r17).
 
 Pins and edges
 --------------
@@ -99,9 +99,9 @@ In functional use ``test_mode`` and ``scan_en`` must be tied or driven to 0.
 Power connection
 ----------------
 
-The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The sign-off runs of r15 measure 1.177% in the top and 0.123% in a partition, 1.300% in all, with the worst spot at a clock buffer in the spine. The chip's drop on the way to the feed points is outside that figure.
+The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The sign-off runs of r18 measure 1.066% in the top and 0.123% in a partition, 1.189% in all, with the top's worst spot at the pins of partitions 3 and 7. The chip's drop on the way to the feed points is outside that figure.
 
-At the typical corner the top's sign-off run gives 438.8 mW on the workload bench (r15), about 0.63 A at 0.7 V. The SRAMs draw most of it, and their figures rest on typical-only views, so the total is an estimate. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
+At the typical corner the top's sign-off run gives 438.5 mW on the workload bench (r18), about 0.63 A at 0.7 V. The SRAMs draw most of it, and their figures rest on typical-only views, so the total is an estimate. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
 
 What the ports need
 -------------------
@@ -187,7 +187,7 @@ The block therefore needs a crosstalk analysis, of the trunk first, before its t
 The partition as a hard block
 -----------------------------
 
-Inside the strip each partition is a hard block of its own, ``dms_partition``, which the top places eight times. This section gives it as a top receives it, from its LEF, its constraints and its sign-off run. Figures marked r11 come from that run and will be replaced when the partition is signed off again.
+Inside the strip each partition is a hard block of its own, ``dms_partition``, which the top places eight times. This section gives it as a top receives it, from its LEF, its constraints and its sign-off run. Figures marked r11 come from that run. Release 1.1 laid the partition out again with 36 more hold buffers (r17), and it passed sign-off again in r18 with +21.4 ps setup, +9.7 ps hold and a clock arrival of 205 ps at SS; the pin-group figures marked r11 were not read again from the new reports.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -342,4 +342,4 @@ The floorplan check holds the placed levels to the first three. On the partition
 Supply and IR drop
 ~~~~~~~~~~~~~~~~~~
 
-The partition's supply pins are its M5 straps, which the top meets from M6. Its share of the 2% static IR limit is 0.3%, from those pins to its cells. The partition's run measures 0.123% on VSS and 0.111% on VDD (r11), with every strap taken as an ideal supply. The top's run measures 1.370% from the feed points to the partitions' pins and the top's cells, so the two add up to 1.493% of the 2% (r11). A partition draws 48.6 mW at the typical corner on the workload bench (r11), an estimate because the SRAMs have typical-only views.
+The partition's supply pins are its M5 straps, which the top meets from M6. Its share of the 2% static IR limit is 0.3%, from those pins to its cells. The partition's run measures 0.123% on VSS and 0.111% on VDD (r18), with every strap taken as an ideal supply. The top's run measures 1.066% from the feed points to the partitions' pins and the top's cells, so the two add up to 1.189% of the 2% (r18). A partition draws 48.6 mW at the typical corner on the workload bench (r18), an estimate because the SRAMs have typical-only views.

@@ -1,10 +1,101 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is commit d92bcfc. It hands over the strip ``dms_top`` with its eight ``dms_partition`` instances as a hardened block in ASAP7 for a 1.125 GHz core clock, signed off at full size.
+Release 1.1
+-----------
+
+Release 1.1 is the commit that holds the recorded figures of run r18, with no change to any input of the layout since the commit that r18 built (cc38e4a). It hands over the strip ``dms_top`` with its eight ``dms_partition`` instances as a hardened block in ASAP7 for a 1.125 GHz core clock, signed off at full size. Run r19 is the plain ``make signoff`` of the release commit from a fresh clone, and ``make handoff`` from the same build.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (r15)
+     - 1.1 (r18)
+   * - setup, func, SS (sign-off), partition / top
+     - +21.4 / +37.6 ps
+     - +21.4 / +19.9 ps
+   * - hold, FF (sign-off), partition / top
+     - +8.0 / +4.2 ps
+     - +9.7 / +9.8 ps
+   * - flat timing, func, setup at SS / hold at FF
+     - +23.5 / +5.8 ps
+     - +21.3 / +10.0 ps
+   * - static IR drop, partition / top / summed
+     - 0.123% / 1.177% / 1.300%
+     - 0.123% / 1.066% / 1.189%
+   * - power, workload bench, TT, partition / strip
+     - 48.6 / 438.8 mW
+     - 48.6 / 438.5 mW
+   * - top hold buffers
+     - 3,850
+     - 3,811
+   * - top global route markers
+     - 41, limit 60
+     - 5, limit 10
+   * - die area, partition / top
+     - 14,928 / 173,519 um2
+     - 14,928 / 173,519 um2
+
+- The final extraction takes the platform's via resistances, so the delivered SPEF of every level and corner equals sign-off's parasitics in every line but its time stamp (89162d5, r16, r18).
+- A stage ``final_repair`` after routing repairs hold on sign-off's parasitics of the routed layout, and the repair of both levels aims at the common 10 ps again. The routed repair's own extraction spreads a wire's capacitance along it and read the top's hold 13 ps better on its long clock branches; the two-corner session was not the cause (a098afb, r17).
+- The clock tree's buffers keep off the partitions' pin groups, where the spine has no M5 straps. In r16 two of them in one row of pair 2's group took the top to 1.747% of static drop against its 1.7% (1f8e627, r17).
+- The top's global routes end with 5 markers and keep the flow's common limit of 10 (46ae6a9, r17). The router's gcell grid could not be moved off the partitions' edges.
+- Hand-off: each cell is defined once in the top's GDS (fff6c49); the top's Liberty is written at the typical corner too, and in shift mode at SS and FF (3c70819); the plan column of the as-built bus plan is the bus plan as it stands (cc38e4a).
+
+Release 1.0, commit d92bcfc, was signed off only in a run with ``--record`` (r15), where the record check does not compare, and the commit holds the figures of r11 in ``runs/signoff.csv``. A plain ``make signoff`` of it ends in SIGNOFF FAIL for the top on the record check (``cell_area_um2`` 3,868.3 against 3,756.4; r18 records that check on the rebuilt 1.0 layout).
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes 26 views into ``build/handoff/`` with ``manifest.tsv``, and ``make handoff-check`` reads each one back. "Hand-off views" in :doc:`integration` describes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``dms_top``
+     - ``dms_partition``
+   * - GDS
+     - the strip with the eight partitions merged in, each cell defined once
+     - the partition
+   * - LEF
+     - abstract, signal pins on the west edge, supply on the M9 straps
+     - abstract
+   * - Liberty
+     - slow, typical and fast in functional mode; slow and fast in shift mode
+     - slow, typical and fast, functional mode
+   * - netlists
+     - for timing, and with supply pins
+     - for timing, and with supply pins
+   * - SPEF
+     - slow, typical and fast, equal to sign-off's
+     - slow, typical and fast, equal to sign-off's
+   * - SDC
+     - functional and shift mode
+     - functional and shift mode
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Crosstalk is not analysed at either level, and the layout's repair runs without its crosstalk fixes. The trunk's 208 wires run side by side on M6 between the repeaters, about 90 um a span (see "Crosstalk" in :doc:`integration`).
+- The SRAMs have typical views only and no layout, so every figure through them, their power and the IR drop are estimates, and their cells are empty in the GDS.
+- On the same parasitics, sign-off's timer reads the top's port paths up to 4.8 ps worse than the layout tool's (the worst, ``rgb_ready`` into the merge, +19.9 against +24.3 ps) and the partition's worst setup path 4.7 ps better. Neither difference is explained (``runs/timing_compare.txt``, r18).
+- Sign-off's IR check run alone read the r16 layout's drop about a tenth lower than its whole run; the reason was not traced (r17).
+- The top's timing models keep scan arcs that the functional constraints cut; "Hand-off views" in :doc:`integration` gives the SDC lines that remove them.
+- The strip draws 438.5 mW on the workload bench, above the plan's range of 334 to 434 mW.
+- Seven mutants survive the benches, each with the reason that no port can see it (see the testbench notes).
+
+Release 1.0
+-----------
+
+The note of release 1.0 follows as it was written. Release 1.0 is commit d92bcfc. It hands over the strip ``dms_top`` with its eight ``dms_partition`` instances as a hardened block in ASAP7 for a 1.125 GHz core clock, signed off at full size.
+
+What is delivered
+~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes the views below into ``build/handoff/`` from a clean checkout, with ``manifest.tsv`` naming each file's level, view, corner or mode and the stage that wrote it. "Hand-off views" in :doc:`integration` describes them and how a chip reads them.
 
@@ -36,7 +127,7 @@ What is delivered
 The documents in this folder give the design, its ports and registers, the arithmetic, the bus plan as planned and as built, and the integration notes, with the partition as a hard block.
 
 How it was signed off
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 One ``make signoff`` from a fresh clone of the release commit into an empty build folder built both levels from the RTL to GDS, ran the sign-off command's whole run on each level in both modes at the three corners, and ran every own check and flat timing on the routed layouts (run r15). ``make handoff`` then wrote the views from the same build and read each one back.
 
@@ -77,7 +168,7 @@ One ``make signoff`` from a fresh clone of the release commit into an empty buil
 The own checks passed on the routed layouts: scan shift through every chain of both levels, no unknown control output after reset, SLVT share, channels, utilization, outline, west-edge pins, both latencies and the summed IR drop. The hand-off read-back found no unmatched name or unconstrained endpoint, and the top's Liberty models agree with the routed top within 0.8 ps at the ports compared.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 - The release's SPEF files, and the partition's timing views written from them, count no via resistance, because the technology LEF holds none and the flow's extraction did not take the platform's values. Sign-off's own extraction counts them, so its figures above stand, but the delivered SPEF reads the top's worst path about 6 ps better than sign-off. The commits after the release mend that. The top laid out again with them (r16) misses the top's static IR limit with 1.747% against 1.7%, which is the next work.
 

@@ -176,11 +176,31 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      -
      - :doc:`r16_via_resistance`
+   * - r17
+     - both
+     - the r16 layout traced (IR map, hold by extraction, gcell grid), then both levels laid out again: top IR 0.905% in the check alone, hold +10.0 ps in the flow
+     - +24.3 (top, flow)
+     - 0
+     - +10.0 (top, FF, flow)
+     - 5 markers at global route
+     - 0
+     -
+     - :doc:`r17_ir_hold_markers`
+   * - r18
+     - both
+     - one make signoff with --record from a clean checkout of the candidate: SIGNOFF PASS at both levels, 12 own checks passed
+     - +19.9 (top)
+     - 0
+     - +9.8 (top, FF)
+     - 5 markers at global route
+     - 0
+     -
+     - :doc:`r18_release_candidate`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, and ``dms_partition_signoff.txt`` holds the verdict lines of the partition's last whole run.
+``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, and ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each level's last recorded whole run (r18).
 
-The pictures ``dms_partition_placed.png``, ``dms_top_placed.png`` and ``dms_top_routed.png`` are generated: ``make pictures`` draws them from the placed DEFs and the top's final DEF and reduces them for this folder. The routed picture in this folder is of the release layout, r15.
+The pictures ``dms_partition_placed.png``, ``dms_top_placed.png`` and ``dms_top_routed.png`` are generated: ``make pictures`` draws them from the placed DEFs and the top's final DEF and reduces them for this folder. The routed picture in this folder is of the release 1.1 layout, r18.
 
-``timing_compare.txt`` is generated too, by ``make timing-compare COMPARE_RUN=r15``. It lists the worst setup and hold paths of both levels as the layout flow's parasitics and sign-off's give them, side by side in the same timer, with sign-off's own figures and the worst hold paths of flat timing.
+``timing_compare.txt`` is generated too, by ``make timing-compare COMPARE_RUN=r18``. It lists the worst setup and hold paths of both levels as the layout flow's parasitics and sign-off's give them, side by side in the same timer, with sign-off's own figures and the worst hold paths of flat timing.

@@ -36,7 +36,7 @@ CHAIN_PLAN = {
 }
 
 PLAN_SPACING = 'about 90 um on M6 (150 at first)'
-PLAN_TRUNK_REPEATERS = '5 (3 at first)'
+PLAN_TRUNK_REPEATERS = '5, and the inverter that drives the wire at S0 (3 at first)'
 PLAN_SLEW = 'near 60 ps'
 PLAN_REPEATERS = 'about 1,040 on the trunk, and what repair adds elsewhere'
 KIT_INFIX = '_ASAP7_75t'
