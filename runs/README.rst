@@ -196,6 +196,16 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      -
      - :doc:`r18_release_candidate`
+   * - r20
+     - both
+     - power by kind and unit on the workload, from r18's sign-off runs: 19.0 mW of a partition's 48.6 are the SRAMs' fixed adders, 21.2 their clock-pin energy at enables of 0.3 to 5%
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r20_power_breakdown`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
