@@ -4,7 +4,17 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is the commit that holds the recorded figures of run r18, with no change to any input of the layout since the commit that r18 built (cc38e4a). It hands over the strip ``dms_top`` with its eight ``dms_partition`` instances as a hardened block in ASAP7 for a 1.125 GHz core clock, signed off at full size. Run r19 is the plain ``make signoff`` of the release commit from a fresh clone, and ``make handoff`` from the same build.
+Release 1.1 is commit 1a83e8e. It holds the recorded figures of run r18, with no change to any input of the layout since the commit that r18 built (cc38e4a). It hands over the strip ``dms_top`` with its eight ``dms_partition`` instances as a hardened block in ASAP7 for a 1.125 GHz core clock, signed off at full size.
+
+One plain ``make signoff`` of the release commit, from a fresh clone into an empty build folder, gave SIGNOFF PASS at both levels with the record check comparing, and every own check and flat timing passed (run r19). ``make handoff`` then wrote every view from the same build and read each one back:
+
+.. code-block:: text
+
+   SIGNOFF PASS dms_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   12 passed, 0 failed
+   exit 0
+   6 passed, 0 failed
 
 What changed since 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -14,7 +24,7 @@ What changed since 1.0
 
    * - figure
      - 1.0 (r15)
-     - 1.1 (r18)
+     - 1.1 (r18, r19)
    * - setup, func, SS (sign-off), partition / top
      - +21.4 / +37.6 ps
      - +21.4 / +19.9 ps

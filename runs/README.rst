@@ -196,6 +196,16 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      -
      - :doc:`r18_release_candidate`
+   * - r19
+     - both
+     - release 1.1: one plain make signoff from a clean checkout of the release commit 1a83e8e: SIGNOFF PASS at both levels with the record check, 12 own checks passed, hand-off read back
+     - +19.9 (top)
+     - 0
+     - +9.8 (top, FF)
+     - 5 markers at global route
+     - 0
+     -
+     - :doc:`r19_release_1_1`
    * - r20
      - both
      - power by kind and unit on the workload, from r18's sign-off runs: 19.0 mW of a partition's 48.6 are the SRAMs' fixed adders, 21.2 their clock-pin energy at enables of 0.3 to 5%

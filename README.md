@@ -8,11 +8,11 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 ## Status
 
-Release 1.1 is the commit that records the figures of run r18 together with this README; run r19 is one plain `make signoff`, with no flags, from a fresh clone of it into an empty build folder, and `make handoff` from the same build. [doc/release.rst](doc/release.rst) gives what changed since 1.0 and what stays open. The figures below are those of r18.
+Release 1.1 is commit 1a83e8e, which holds the recorded figures of run r18. One plain `make signoff`, with no flags, from a fresh clone of that commit into an empty build folder gave SIGNOFF PASS at both levels, sign-off's record check included, and every own check and flat timing passed (run r19, 5,825 s); `make handoff` from the same build wrote the 26 hand-off views and read each one back. [doc/release.rst](doc/release.rst) gives what changed since 1.0 and what stays open. The figures below are those of r18, which r19 reproduced.
 
 Release 1.0 (commit d92bcfc, run r15) was signed off in a run with `--record`, in which sign-off's record check does not compare, and its figures were committed only later, together with changes to the layout. A plain `make signoff` of the 1.0 commit therefore ends in SIGNOFF FAIL for the top on the record check: `cell_area_um2` 3,868.3 against the 3,756.4 of r11 that its `runs/signoff.csv` holds (r18 records the check on that layout).
 
-| figure | 1.0 (r15) | 1.1 (r18) |
+| figure | 1.0 (r15) | 1.1 (r18, r19) |
 | --- | --- | --- |
 | setup at SS, partition / top (sign-off) | +21.4 / +37.6 ps | +21.4 / +19.9 ps |
 | hold at FF, partition / top (sign-off) | +8.0 / +4.2 ps | +9.7 / +9.8 ps |
