@@ -91,4 +91,4 @@ Release 1.0 was run only with ``--record`` (r15), where the record check does no
    FAIL  record       3 of 4 items passed, 0 s
            fail cell_area_um2: 3868.3, recorded as 3756.4 (within 75.1)
 
-So a plain ``make signoff`` of release 1.0 ends in SIGNOFF FAIL for the top on the record check, as reported against that release. Release 1.1 is therefore a commit that holds its own recorded figures.
+So a plain ``make signoff`` of release 1.0 ends in SIGNOFF FAIL for the top on the record check. Release 1.1 is therefore a commit that holds its own recorded figures.
