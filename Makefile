@@ -124,7 +124,8 @@ model-check:
 	python3 model/dms_model.py check
 
 unit:
-	mkdir -p $(BUILD)/unit/partition $(BUILD)/unit/top
+	mkdir -p $(BUILD)/unit/partition $(BUILD)/unit/top $(BUILD)/unit/sram
+	$(MAKE) -C tests/unit/sram all BUILD=$(CURDIR)/$(BUILD)/unit/sram
 	$(MAKE) -C tests/unit/partition all BUILD=$(CURDIR)/$(BUILD)/unit/partition
 	BUILD_DIR=$(BUILD)/unit/top tests/unit/top/run.sh
 

@@ -8,8 +8,19 @@ module dms_sram_256x32 (
   output logic [31:0] read_data
 );
 
-  fakeram7_256x32 u_macro (
+  logic macro_clk;
+
+  // Clock only the cycles with an enable. The macro charges its clock pin on
+  // every edge, enabled or not, and is idle in most cycles.
+  dms_clock_gate u_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(1'b0),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),
