@@ -66,6 +66,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 -include scripts/checks.mk
+include scripts/activity.mk
 include scripts/bus_plan.mk
 include scripts/timing_compare.mk
 

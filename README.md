@@ -68,6 +68,7 @@ The project needs the installed tools of the chip machine: the synthesis, layout
 | `make timing-compare COMPARE_RUN=NAME` | the worst setup and hold paths of the flow and of sign-off side by side, into runs/timing_compare.txt |
 | `make power-sources` | writes the top's feed points into its sign-off configuration from the power stage |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
+| `make activity-trace` | the workload bench of both levels with a monitor bound into the RTL, which counts MAC operand, weight bus and SRAM pin toggles by whether the cycle's result is used, into tables under `build/activity/` |
 | `make pictures` | the layout pictures in runs/ |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases/ |
 
