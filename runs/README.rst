@@ -216,6 +216,16 @@ One row for each run that decided something, newest last. Timing is at the slow 
      -
      -
      - :doc:`r20_power_breakdown`
+   * - r21
+     - both
+     - toggles and SRAM accesses of the workload on the RTL, by whether each cycle's result is used: almost no operand bit and no weight or trunk bit moves in unused cycles, every SRAM read is consumed, and the cost of unused cycles is clock edges
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r21_unused_cycles`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
