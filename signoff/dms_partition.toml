@@ -83,3 +83,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement; the RTL ties the scan outputs low"
+
+# Workload power of one partition: 19.0 mW of SRAM adders, the rest cells and SRAM Liberty
+[[goal]]
+figure = "power_mw"
+max = 30

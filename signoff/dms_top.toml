@@ -77,6 +77,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement; the RTL ties the scan outputs low"
 
+# Workload power of the strip, 10% below release 1.0's 438.8 mW
+[[goal]]
+figure = "power_mw"
+max = 395
+
 # Supply fed at the bump array: a 40 um grid of bumps, the nets in a checkerboard. Each bump lands on the
 # M9 straps of its net under a 16 um pad, given as three points along each strap: the pad's middle and ends.
 # The two lists are generated: 'make power-sources' writes them from the power stage's bump list
