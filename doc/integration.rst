@@ -99,9 +99,9 @@ In functional use ``test_mode`` and ``scan_en`` must be tied or driven to 0.
 Power connection
 ----------------
 
-The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The sign-off runs of r18 measure 1.066% in the top and 0.123% in a partition, 1.189% in all, with the top's worst spot at the pins of partitions 3 and 7. The chip's drop on the way to the feed points is outside that figure.
+The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The sign-off runs of r23 measure 0.746% in the top and 0.156% in a partition, 0.902% in all. The chip's drop on the way to the feed points is outside that figure.
 
-At the typical corner the top's sign-off run gives 438.5 mW on the workload bench (r18), about 0.63 A at 0.7 V. The SRAMs draw most of it, and their figures rest on typical-only views, so the total is an estimate. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
+At the typical corner the top's sign-off run gives 258.0 mW on the workload bench (r23, release 1.2), about 0.37 A at 0.7 V. Release 1.1 drew 438.5 mW (r18), before the SRAM clocks were gated. The SRAMs draw most of it, and their figures rest on typical-only views, so the total is an estimate. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
 
 What the ports need
 -------------------
@@ -187,7 +187,7 @@ The block therefore needs a crosstalk analysis, of the trunk first, before its t
 The partition as a hard block
 -----------------------------
 
-Inside the strip each partition is a hard block of its own, ``dms_partition``, which the top places eight times. This section gives it as a top receives it, from its LEF, its constraints and its sign-off run. Figures marked r11 come from that run. Release 1.1 laid the partition out again with 36 more hold buffers (r17), and it passed sign-off again in r18 with +21.4 ps setup, +9.7 ps hold and a clock arrival of 205 ps at SS; the pin-group figures marked r11 were not read again from the new reports.
+Inside the strip each partition is a hard block of its own, ``dms_partition``, which the top places eight times. This section gives it as a top receives it, from its LEF, its constraints and its sign-off run. Figures marked r11 come from that run. Releases 1.1 and 1.2 laid the partition out again, 1.2 with 1,743 hold buffers against 1,384 in 1.1, and it passed sign-off in r23 with +27.5 ps setup, +10.0 ps hold and a clock arrival of 221 ps at SS. The pin-group figures marked r11 were not read again from the new reports.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

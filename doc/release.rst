@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit that holds the recorded figures of run r23, with no change to any input of the layout since the commit that r23 built (abdeb1b). It hands over the same strip as release 1.1, ``dms_top`` with its eight ``dms_partition`` instances, with the same ports, outline, pipeline and function, and with about 41% less power on the workload bench. Run r24 is the plain ``make signoff`` of the release commit from a fresh clone, and ``make handoff`` from the same build.
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM wrapper clocks its macro through a clock gate on the macro's own enable (3ecb7d8). The macros' Liberty charges 1.345 pJ on every clock edge, enabled or not, and on the workload their enables are high in only 0.3 to 6.6% of the cycles, so those edges were 21.2 of a partition's 48.6 mW and 12.1 of the top's own power (r20). The RTL changed nowhere else. The sign-off configurations hold power goals beside the locked limits: at most 395 mW for the strip and 30 mW for a partition.
+
+Power on the workload bench at the typical corner, in mW, by kind of cell (``scripts/power_breakdown.py`` on sign-off's power check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - partition, 1.1 (r18)
+     - partition, 1.2 (r23)
+     - top's own, 1.1 (r18)
+     - top's own, 1.2 (r23)
+   * - SRAMs, own Liberty
+     - 22.091
+     - 1.356
+     - 12.663
+     - 1.091
+   * - SRAM adders of the limits
+     - 19.000
+     - 19.000
+     - 32.000
+     - 32.000
+   * - clock buffers
+     - 2.236
+     - 1.854
+     - 1.843
+     - 1.742
+   * - clock gates
+     - 0.043
+     - 0.056
+     - 0.090
+     - 0.101
+   * - registers
+     - 3.830
+     - 3.817
+     - 2.139
+     - 2.137
+   * - trunk repeaters
+     -
+     -
+     - 0.392
+     - 0.398
+   * - hold buffers
+     - 0.036
+     - 0.054
+     - 0.006
+     - 0.007
+   * - other buffers and inverters
+     - 0.444
+     - 0.463
+     - 0.338
+     - 0.312
+   * - combinational logic
+     - 0.925
+     - 0.908
+     - 0.239
+     - 0.097
+   * - level
+     - 48.605
+     - 27.509
+     - 49.710
+     - 37.885
+   * - strip, with eight partitions
+     -
+     -
+     - 438.548
+     - 257.957
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (r18)
+     - 1.2 (r23)
+   * - setup, func, SS (sign-off), partition / top
+     - +21.4 / +19.9 ps
+     - +27.5 / +10.3 ps
+   * - hold, FF (sign-off), partition / top
+     - +9.7 / +9.8 ps
+     - +10.0 / +9.5 ps
+   * - flat timing, func, setup at SS / hold at FF
+     - +21.3 / +10.0 ps
+     - +12.9 / +9.4 ps
+   * - static IR drop, partition / top / summed
+     - 0.123% / 1.066% / 1.189%
+     - 0.156% / 0.746% / 0.902%
+   * - hold buffers, partition / top
+     - 1,384 / 3,811
+     - 1,743 / 4,179
+   * - synthesized cells, partition / top
+     - 20,306 / 12,982
+     - 20,468 / 13,066
+   * - top global route markers
+     - 5, limit 10
+     - 1, limit 10
+
+A gated macro keeps its read data through an idle cycle, where the ungated model drove unknowns, so the step changes the macros' sequential state and is not an equivalence at their pins. r22 gives how the function is covered: the locked benches of both levels pass, the top's nine bench runs print the same logs on the 1.1 and 1.2 RTL in four states, the flow proves the partition's netlists equal to the new RTL, a unit bench (``tests/unit/sram``) checks each wrapper's reads and counts its macro's clock edges, and sign-off's mutants keep the survivors of 1.1 with none in the wrappers.
+
+The top's worst setup path is still ``rgb_ready`` into the merge. It lost 9.6 ps with the new layout, where the flow's hold repair put two buffers on that input.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The registers that load every cycle are the next cause of power: the lanes' product, activation and accumulator registers and the stations draw 3.8 mW a partition and 2.1 mW at the top (r20, r21). Of the strip's 258.0 mW, 184.0 mW are the SRAM adders of the limits, which no design change moves.
+- In four-state runs of the top's ``backpressure``, ``partial`` and ``framing`` benches, the lanes' overflow assertion fails on unknowns in the partitions that get no tile in a short batch, because their lanes run over input buffer words that were never written. It is the same on the 1.1 RTL and was not traced further (r22). Sign-off's simulator runs in two states and fills memories, so it does not see it.
+- Crosstalk, the typical-only SRAM views, the timer difference between sign-off and the layout tool, and the IR check run alone stay open as in release 1.1 below.
+- The integration notes' pin-group slack tables are still those of r11.
+
 Release 1.1
 -----------
 

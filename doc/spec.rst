@@ -167,6 +167,8 @@ Every SRAM is a single-port macro of the ASAP7 platform behind a wrapper in ``rt
 
 That is 4 macros in the top and 7 in each partition, 60 in all, as planned. The stock program fills 953 of the 1,024 bank words, which are 931 words of weights, 11 of scales and 11 descriptors.
 
+Each wrapper clocks its macro through a clock gate (``u_gate``, the kit's ICG) whose enable is the macro's own ``ce_in``, with the test enable tied low, so the macro sees a clock edge only in a cycle with an access. The macros' Liberty charges 1.345 pJ on every clock edge, enabled or not, and on the workload the enables are high in 0.3 to 6.6% of the cycles. Without the gates those edges were 21.2 of a partition's 48.6 mW (r20, r22). A gated macro keeps its read data through the idle cycles that follow a read.
+
 The platform's own Verilog model of these macros ORs a write into the old word and drives X on a cycle without ``ce_in``. The project simulates with its own behavioural models in ``rtl/models/``, and no logic relies on read data holding after a read. Read data is registered next to the macro pins before any logic uses it. The macros have one timing view for every corner, so every timing figure through them is an estimate, and the constraints derate them by 10% each way.
 
 Cell counts
@@ -440,7 +442,7 @@ The estimate below is for the typical corner (0.7 V, 25 C).
 
 Over the strip's 0.1735 mm2 that is 1.9 to 2.5 W/mm2. A partition draws about 37 to 48 mW, of which 19 mW is its SRAMs. The densest spot is the west block, whose banks alone draw 32 mW in about 0.011 mm2.
 
-The sign-off runs of r11 give 48.6 mW for a partition and 438.5 mW for the strip at the typical corner on the workload bench, 4.5 mW above the plan's upper end. The SRAMs take 41.1 mW of a partition's 48.6 mW in that figure. It rests on their typical-only views and on the per-macro figures of the sign-off configuration, so both totals are estimates.
+The sign-off runs of r11 give 48.6 mW for a partition and 438.5 mW for the strip at the typical corner on the workload bench, 4.5 mW above the plan's upper end. The SRAMs take 41.1 mW of a partition's 48.6 mW in that figure. It rests on their typical-only views and on the per-macro figures of the sign-off configuration, so both totals are estimates. Release 1.2 clocks each SRAM through a gate on its own enable (see "Memories"), and its sign-off run r23 gives 27.5 mW for a partition and 258.0 mW for the strip, below the plan's range. Of that, 19.0 mW a partition and 32.0 mW for the banks are the per-macro figures of the configuration. The sign-off configurations hold goals of at most 30 mW for a partition and 395 mW for the strip.
 
 The design has one supply, VDD and VSS, with no power switching. In a partition the cell rails connect to vertical straps on M5, and those M5 straps are the partition's power pins. The top's mesh on M8 and M9 drops through M7 and M6 onto the partitions' M5 straps and onto the top's own rows. The top's M6 straps run east-west along the whole strip every 5.4 um, over the partitions and through the spine alike. Over each partition's spine pin group the top's M5 straps in the spine are left out, because the station registers drive those pins through vertical M5 wires on the pins' own tracks. For analysis the strip is fed on its M9 straps at points on a 40 um grid, which stand for the chip's bump array.
 

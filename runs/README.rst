@@ -226,11 +226,31 @@ One row for each run that decided something, newest last. Timing is at the slow 
      -
      -
      - :doc:`r21_unused_cycles`
+   * - r22
+     - both
+     - SRAM clocks gated by their enables (3ecb7d8), both levels laid out again: sign-off's power check alone reads 27.5 mW for a partition against 48.6, and timing alone passes at both levels
+     - +10.3 (top)
+     - 0
+     - +9.5 (top, FF)
+     - 1 marker at global route
+     -
+     -
+     - :doc:`r22_sram_clock_gates`
+   * - r23
+     - both
+     - one make signoff with --record from a clean checkout of the release 1.2 candidate: SIGNOFF PASS at both levels with the power goals, 12 own checks passed, strip 258.0 mW
+     - +10.3 (top)
+     - 0
+     - +9.5 (top, FF)
+     - 1 marker at global route
+     - 0
+     -
+     - :doc:`r23_release_candidate`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, and ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each level's last recorded whole run (r18).
+``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, and ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each level's last recorded whole run (r23).
 
-The pictures ``dms_partition_placed.png``, ``dms_top_placed.png`` and ``dms_top_routed.png`` are generated: ``make pictures`` draws them from the placed DEFs and the top's final DEF and reduces them for this folder. The routed picture in this folder is of the release 1.1 layout, r18.
+The pictures ``dms_partition_placed.png``, ``dms_top_placed.png`` and ``dms_top_routed.png`` are generated: ``make pictures`` draws them from the placed DEFs and the top's final DEF and reduces them for this folder. The pictures in this folder are of the release 1.2 layouts, r23.
 
-``timing_compare.txt`` is generated too, by ``make timing-compare COMPARE_RUN=r18``. It lists the worst setup and hold paths of both levels as the layout flow's parasitics and sign-off's give them, side by side in the same timer, with sign-off's own figures and the worst hold paths of flat timing.
+``timing_compare.txt`` is generated too, by ``make timing-compare COMPARE_RUN=r23``. It lists the worst setup and hold paths of both levels as the layout flow's parasitics and sign-off's give them, side by side in the same timer, with sign-off's own figures and the worst hold paths of flat timing.

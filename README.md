@@ -8,43 +8,60 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 ## Status
 
-Release 1.1 is commit 1a83e8e, which holds the recorded figures of run r18. One plain `make signoff`, with no flags, from a fresh clone of that commit into an empty build folder gave SIGNOFF PASS at both levels, sign-off's record check included, and every own check and flat timing passed (run r19, 5,825 s); `make handoff` from the same build wrote the 26 hand-off views and read each one back. [doc/release.rst](doc/release.rst) gives what changed since 1.0 and what stays open. The figures below are those of r18, which r19 reproduced.
+Release 1.2 is the commit that records the figures of run r23 together with this README; run r24 is one plain `make signoff`, with no flags, from a fresh clone of it into an empty build folder, and `make handoff` from the same build. It is a power recovery with the function unchanged: every SRAM is clocked through a gate on its own enable, which takes the strip from 438.5 to 258.0 mW on the workload bench. The sign-off configurations hold power goals beside the locked limits, at most 395 mW for the strip and 30 mW for a partition. [doc/release.rst](doc/release.rst) gives what changed since 1.1 and what stays open. The figures below are those of r23.
 
-Release 1.0 (commit d92bcfc, run r15) was signed off in a run with `--record`, in which sign-off's record check does not compare, and its figures were committed only later, together with changes to the layout. A plain `make signoff` of the 1.0 commit therefore ends in SIGNOFF FAIL for the top on the record check: `cell_area_um2` 3,868.3 against the 3,756.4 of r11 that its `runs/signoff.csv` holds (r18 records the check on that layout).
+Release 1.1 is commit 1a83e8e (runs r18 and r19). Release 1.0 (commit d92bcfc, run r15) was signed off in a run with `--record`, in which sign-off's record check does not compare, and its figures were committed only later, together with changes to the layout. A plain `make signoff` of the 1.0 commit therefore ends in SIGNOFF FAIL for the top on the record check: `cell_area_um2` 3,868.3 against the 3,756.4 of r11 that its `runs/signoff.csv` holds (r18 records the check on that layout).
 
-| figure | 1.0 (r15) | 1.1 (r18, r19) |
+Power on the workload bench at the typical corner, from sign-off's power check, by kind of cell and level (`scripts/power_breakdown.py`, mW):
+
+| kind | partition, 1.1 (r18) | partition, 1.2 (r23) | top's own, 1.1 (r18) | top's own, 1.2 (r23) |
+| --- | --- | --- | --- | --- |
+| SRAMs, own Liberty | 22.091 | 1.356 | 12.663 | 1.091 |
+| SRAM adders of the limits | 19.000 | 19.000 | 32.000 | 32.000 |
+| clock buffers | 2.236 | 1.854 | 1.843 | 1.742 |
+| clock gates | 0.043 | 0.056 | 0.090 | 0.101 |
+| registers | 3.830 | 3.817 | 2.139 | 2.137 |
+| trunk repeaters | | | 0.392 | 0.398 |
+| hold buffers | 0.036 | 0.054 | 0.006 | 0.007 |
+| other buffers and inverters | 0.444 | 0.463 | 0.338 | 0.312 |
+| combinational logic | 0.925 | 0.908 | 0.239 | 0.097 |
+| level | 48.605 | 27.509 | 49.710 | 37.885 |
+| strip, with eight partitions | | | 438.548 | 257.957 |
+
+| figure | 1.1 (r18, r19) | 1.2 (r23) |
 | --- | --- | --- |
-| setup at SS, partition / top (sign-off) | +21.4 / +37.6 ps | +21.4 / +19.9 ps |
-| hold at FF, partition / top (sign-off) | +8.0 / +4.2 ps | +9.7 / +9.8 ps |
-| static IR drop, top / summed | 1.177% / 1.300% | 1.066% / 1.189% |
-| power, workload bench, TT | 438.8 mW | 438.5 mW |
-| top hold buffers | 3,850 | 3,811 |
-| top global route markers | 41, under a limit of 60 | 5, under the common 10 |
-| hand-off views | 23, SPEF without via resistance | 26, SPEF equal to sign-off's, top models at TT and in shift mode, each cell once in the top's GDS |
+| setup at SS, partition / top (sign-off) | +21.4 / +19.9 ps | +27.5 / +10.3 ps |
+| hold at FF, partition / top (sign-off) | +9.7 / +9.8 ps | +10.0 / +9.5 ps |
+| static IR drop, top / summed | 1.066% / 1.189% | 0.746% / 0.902% |
+| power, workload bench, TT, partition / strip | 48.6 / 438.5 mW | 27.5 / 258.0 mW |
+| hold buffers, partition / top | 1,384 / 3,811 | 1,743 / 4,179 |
+| top global route markers | 5 | 1 |
 
-Between them: the final extraction takes the platform's via resistances (89162d5); a new stage repairs hold on sign-off's parasitics of the routed layout, and both levels' hold repair aims at the common 10 ps (a098afb); the clock tree's buffers keep off the partitions' pin groups, where the spine has no M5 straps (1f8e627, the cause of r16's IR miss); the top returns to the common limit of global route markers (46ae6a9); and the hand-off views are mended (fff6c49, 3c70819, cc38e4a). Runs r17 and r18 record the causes and the figures.
+r20 broke the power down and found the cause: the SRAMs' Liberty charges every clock edge, and the enables are high in 0.3 to 6.6% of the cycles. r21 traced the cycles whose results are not used on the RTL, r22 gated the SRAM clocks and measured the step, and r23 is the whole run.
 
-RTL freeze was declared at commit 1f22a00, and the RTL has not changed since. The outline was fixed at the same point from 53% utilization inside the partitions: a partition of 170.64 x 87.48 um and a strip of 832.464 x 208.44 um.
+RTL freeze was declared at commit 1f22a00. The RTL has changed once since, in 3ecb7d8, where the three SRAM wrappers gained their clock gates. The outline was fixed at RTL freeze from 53% utilization inside the partitions: a partition of 170.64 x 87.48 um and a strip of 832.464 x 208.44 um.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps | partition +21.4 ps, top +19.9 ps (sign-off); flat +21.3 ps | r18 |
-| hold, FF corner | 0 ps | partition +9.7 ps, top +9.8 ps (sign-off); flat +10.0 ps | r18 |
-| batch of eight tiles | at most 80,000 cycles | 61,635 cycles | bench `+test=workload`, r18 |
-| weight broadcast, bank to every lane weight register | at most 6 cycles, same in all eight | 5 cycles, same in all eight | latency bench, r18 |
-| result chain, farthest tile to the output port register | at most 7 cycles | 5 cycles | latency bench, r18 |
-| SLVT share of cells | at most 25% at each level | partition 7.6%, top 2.8% (routed) | r18 |
-| channels between partitions | at most 10 um | 9.936 um | r18 |
-| partition utilization | 53% | 53.7% (cells and SRAMs over the outline, routed) | r18 |
-| outline | about 4:1, die area goals 14,930 and 173,530 um2 | 832.464 x 208.44 um, 3.99:1; 14,928 and 173,519 um2 | r18 |
-| static IR drop | 2% in all, 0.3% in a partition | partition 0.123%, top 1.066%, summed 1.189% (sign-off, own check) | r18 |
-| cells in a partition | 52,000, and about 20,300 planned (26,000 at first) | 20,306 synthesized | r18 |
-| top cells of its own | 28,000, and about 13,000 planned (14,000 at first) | 12,982 synthesized | r18 |
-| cells in the strip | about 175,400 planned (222,000 at first) and 60 SRAMs | 175,430 synthesized and 60 SRAMs | r18 |
-| power at the typical corner | 334 to 434 mW planned | 438.5 mW on the workload bench (estimate) | r18 |
-| flat timing with extracted parasitics | both levels, both modes, SS and FF | passes: setup +21.3 ps (func, SS), hold +10.0 ps (FF) | r18 |
+| core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps | partition +27.5 ps, top +10.3 ps (sign-off); flat +12.9 ps | r23 |
+| hold, FF corner | 0 ps | partition +10.0 ps, top +9.5 ps (sign-off); flat +9.4 ps | r23 |
+| batch of eight tiles | at most 80,000 cycles | 61,635 cycles | bench `+test=workload`, r23 |
+| weight broadcast, bank to every lane weight register | at most 6 cycles, same in all eight | 5 cycles, same in all eight | latency bench, r23 |
+| result chain, farthest tile to the output port register | at most 7 cycles | 5 cycles | latency bench, r23 |
+| SLVT share of cells | at most 25% at each level | partition 8.6%, top 2.7% (routed) | r23 |
+| channels between partitions | at most 10 um | 9.936 um | r23 |
+| partition utilization | 53% | 53.9% (cells and SRAMs over the outline, routed) | r23 |
+| outline | about 4:1, die area goals 14,930 and 173,530 um2 | 832.464 x 208.44 um, 3.99:1; 14,928 and 173,519 um2 | r23 |
+| static IR drop | 2% in all, 0.3% in a partition | partition 0.156%, top 0.746%, summed 0.902% (sign-off, own check) | r23 |
+| cells in a partition | 52,000, and about 20,300 planned (26,000 at first) | 20,468 synthesized | r23 |
+| top cells of its own | 28,000, and about 13,000 planned (14,000 at first) | 13,066 synthesized | r23 |
+| cells in the strip | about 175,400 planned (222,000 at first) and 60 SRAMs | 176,810 synthesized and 60 SRAMs | r23 |
+| power at the typical corner | 334 to 434 mW planned; goals of at most 395 mW for the strip and 30 mW for a partition | 258.0 mW on the workload bench, 27.5 mW a partition (estimate) | r23 |
+| flat timing with extracted parasitics | both levels, both modes, SS and FF | passes: setup +12.9 ps (func, SS), hold +9.4 ps (FF) | r23 |
 
-The plan's cell estimate was high. A partition synthesizes to 20,306 standard cells against 26,000 and the top to 12,982 of its own against 14,000, so the strip holds about 175,400 cells against 222,000, with the 60 SRAMs as planned. The planned size is now about 20,300 cells a partition and 175,400 for the strip. In a partition the difference lies in the logic and the buffers, and its cells are fewer but larger than the plan's 0.13 um2 each. The top's estimate held about 1,000 spine repeaters that the layout adds after synthesis (1,040 planned trunk repeaters now). "Cell counts" in the specification compares them by kind.
+The plan's cell estimate was high. A partition synthesized to 20,306 standard cells at RTL freeze against 26,000, and the top to 12,982 of its own against 14,000, so the strip held about 175,400 cells against 222,000, with the 60 SRAMs as planned. The planned size is now about 20,300 cells a partition and 175,400 for the strip. With the SRAM clock gates of release 1.2 the counts are 20,468 and 13,066. In a partition the difference lies in the logic and the buffers, and its cells are fewer but larger than the plan's 0.13 um2 each. The top's estimate held about 1,000 spine repeaters that the layout adds after synthesis (1,040 planned trunk repeaters now). "Cell counts" in the specification compares them by kind.
+
+The strip's power is now below the plan's range of 334 to 434 mW. Of its 258.0 mW, 184.0 mW are the SRAM adders that the limits fix for each macro.
 
 Open or unchecked:
 
@@ -68,6 +85,7 @@ The project needs the installed tools of the chip machine: the synthesis, layout
 | `make timing-compare COMPARE_RUN=NAME` | the worst setup and hold paths of the flow and of sign-off side by side, into runs/timing_compare.txt |
 | `make power-sources` | writes the top's feed points into its sign-off configuration from the power stage |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
+| `python3 scripts/power_breakdown.py build/signoff/LEVEL` | the power of a level's last sign-off run by kind of cell and by unit; `scripts/clock_gating_share.py` gives the share of registers behind a clock gate from a netlist |
 | `make activity-trace` | the workload bench of both levels with a monitor bound into the RTL, which counts MAC operand, weight bus and SRAM pin toggles by whether the cycle's result is used, into tables under `build/activity/` |
 | `make pictures` | the layout pictures in runs/ |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases/ |
