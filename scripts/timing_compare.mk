@@ -84,3 +84,25 @@ timing-compare:
 	  --partition-hold-report $(COMPARE_PARTITION_SIGNOFF)/timing/func/FF/hold.rpt \
 	  --flat-log $(COMPARE_FLAT_LOGS)/func_fast.log -o $(COMPARE_OUTPUT)
 	@echo "PASS timing_compare: $(COMPARE_OUTPUT)"
+
+# Slack at the partition's pin groups, for the integration notes: sign-off's
+# reports of both levels, with a timer session of each level at SS and FF that
+# lists every endpoint each boundary pin reaches
+PIN_SLACK_SIGNOFF ?= $(BUILD)/signoff
+PIN_SLACK_VIEWS ?= $(PARTITION_VIEWS)
+PIN_SLACK_WORK ?= $(BUILD)/pin_slack
+
+.PHONY: pin-slack
+
+pin-slack:
+	rm -rf $(PIN_SLACK_WORK) && mkdir -p $(PIN_SLACK_WORK)
+	for session in dms_partition_SS dms_partition_FF dms_top_SS dms_top_FF; do \
+	  level=$${session%_*}; log=$(PIN_SLACK_WORK)/$$session.log; \
+	  FLOW_ROOT=$(CURDIR) FLOW_THREADS=$(COMPARE_THREADS) FLOW_PARTITION_VIEWS=$(PIN_SLACK_VIEWS) \
+	    PIN_SLACK_LEVEL=$$level PIN_SLACK_CORNER=$${session##*_} PIN_SLACK_SIGNOFF=$(PIN_SLACK_SIGNOFF)/$$level \
+	    PIN_SLACK_OUTPUT=$(PIN_SLACK_WORK)/$$session.tsv \
+	    timeout $(COMPARE_TIMEOUT) $(OPENROAD_EXE) -exit scripts/pin_group_slack.tcl > $$log 2>&1 \
+	    || { tail -n 20 $$log; echo "FAIL pin_group_slack: $$session, see $$log"; exit 1; }; \
+	  if grep -E "WARNING STA-[0-9]+\].* not found" $$log; then echo "FAIL pin_group_slack: $$session"; exit 1; fi; \
+	done
+	python3 scripts/pin_group_slack.py --signoff $(PIN_SLACK_SIGNOFF) --sessions $(PIN_SLACK_WORK)
