@@ -187,7 +187,7 @@ The block therefore needs a crosstalk analysis, of the trunk first, before its t
 The partition as a hard block
 -----------------------------
 
-Inside the strip each partition is a hard block of its own, ``dms_partition``, which the top places eight times. This section gives it as a top receives it, from its LEF, its constraints and its sign-off run. Figures marked r11 come from that run. Releases 1.1 and 1.2 laid the partition out again, 1.2 with 1,743 hold buffers against 1,384 in 1.1, and it passed sign-off in r23 with +27.5 ps setup, +10.0 ps hold and a clock arrival of 221 ps at SS. The pin-group figures marked r11 were not read again from the new reports.
+Inside the strip each partition is a hard block of its own, ``dms_partition``, which the top places eight times. This section gives it as a top receives it, from its LEF, its constraints and its sign-off run. Releases 1.1 and 1.2 laid the partition out again, 1.2 with 1,743 hold buffers against 1,384 in 1.1, and it passed sign-off in r23 with +27.5 ps setup, +10.0 ps hold and a clock arrival of 221 ps at SS. The slack at the pin groups and the clock figures below are read from r23's sign-off reports of both levels. Figures from older runs name their run.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -258,9 +258,9 @@ How these budgets were chosen is in "Port budgets" in :doc:`spec`.
 Slack at the pins
 ~~~~~~~~~~~~~~~~~
 
-Each pin group has been timed twice in r11: by the partition's own sign-off run against the budgets above, and by the top's run at the pins of all eight instances, with the partition's timing views. The figures are the worst over the group in the functional mode, setup at SS and hold at FF, read from the timing reports of the two runs, which give the worst path to each endpoint.
+Each pin group is timed twice in r23: by the partition's own sign-off run against the budgets above, and by the top's run at the pins of all eight instances, with the partition's timing views. The figures are the worst over the group in the functional mode, setup at SS and hold at FF. They are read from the timing reports of the two runs, which give the worst path to each endpoint. A path that starts at a group (the partition's inputs, and at the top the partitions' outputs) is in those reports only where it is the worst path to its endpoint. For these groups a timer session on r23's layouts, with sign-off's parasitics and written constraints, lists every endpoint that the group reaches. ``make pin-slack`` runs the four sessions and prints the rows of this table and the next with ``scripts/pin_group_slack.py``.
 
-.. list-table:: Slack at the partition's pins in the functional mode (r11)
+.. list-table:: Slack at the partition's pins in the functional mode (r23)
    :header-rows: 1
 
    * - group
@@ -269,63 +269,63 @@ Each pin group has been timed twice in r11: by the partition's own sign-off run 
      - top run, setup
      - top run, hold
    * - spine buses
-     - +163.7 ps
-     - +11.0 ps
-     - +246.4 ps
-     - +90.9 ps
+     - +153.9 ps
+     - +12.6 ps
+     - +266.1 ps
+     - +76.5 ps
    * - ``rst_n``
-     - +206.2 ps
-     - +11.2 ps
-     - +351.8 ps
-     - +88.5 ps
+     - +197.9 ps
+     - +18.2 ps
+     - +354.7 ps
+     - +82.8 ps
    * - chain inputs
-     - +233.8 ps
-     - not given
-     - +288.9 ps
-     - +119.9 ps
+     - +280.8 ps
+     - +52.5 ps
+     - +342.2 ps
+     - +83.4 ps
    * - chain outputs
-     - +42.8 ps
-     - +43.2 ps
-     - +564.1 ps into the merge
-     - +10.3 ps into the merge
+     - +43.9 ps
+     - +44.0 ps
+     - +642.1 ps into the merge
+     - +19.2 ps into the merge
    * - scan inputs
-     - +86.0 ps
-     - +11.3 ps
+     - +52.4 ps
+     - +17.5 ps
      - not timed
-     - +128.9 ps
+     - +127.9 ps
    * - scan outputs
-     - +225.5 ps
-     - +55.9 ps
+     - +241.5 ps
+     - +60.8 ps
      - not timed
-     -
+     - +133.5 ps to the ``scan_out`` ports
    * - ``partition_id``
-     - +254.2 ps
+     - +213.7 ps
      - not timed
      - tied
      - tied
 
-The reports give a chain input's hold only where it is the worst path to its endpoint, which is so at 4 of its 66 endpoints, so that figure is not given. Every hold path of the partition keeps at least +8.0 ps. In the top's functional mode the scan paths through the partitions are set false for setup, because ``scan_en`` holds every scan input off, and their hold is kept. In shift every group keeps more than 1.5 ns of setup in the partition's run, ``partition_id`` aside, and hold is the same as in the functional mode.
+The reports show a chain input's hold at only 6 of its 66 endpoints, where it is the worst path. The session gives the other 60, and their worst (``chain_in_data[55]``, +52.5 ps) is the table's figure. At the 6 endpoints that both give, the session agrees with sign-off within 0.1 ps. The reports also leave out 20 endpoints of the chain inputs' setup and, at the top, the two chain valid bits into the merge. The session puts those at +410.5 ps or more and at +654.8 ps, so the table keeps the reports' figures there. Every hold path of the partition keeps at least +10.0 ps. In the top's functional mode the scan paths through the partitions are set false for setup, because ``scan_en`` holds every scan input off, and their hold is kept. ``scan_en`` itself is a constant there, so the top's hold figure for the scan inputs is that of ``scan_in``. A scan output ends either at the next partition's ``scan_in``, which the row above counts, or at one of the block's ``scan_out`` ports. In shift every group keeps more than 1.5 ns of setup in the partition's run, ``partition_id`` aside, and hold is the same as in the functional mode.
 
-The smallest setup margin is at the chain outputs. It is the partition's 164 ps from the hop register to the pin, less its own wire and buffers, and it closes with 42.8 ps. On the top's side the smallest hold is the chain from pair 0 into the merge input registers at FF, 10.3 ps.
+The smallest setup margin is at the chain outputs. It is the partition's 164 ps from the hop register to the pin, less its own wire and buffers, and it closes with 43.9 ps. On the top's side the smallest hold is the chain from pair 0 into the merge input registers at FF, 19.2 ps.
 
 Clock
 ~~~~~
 
 The partition has one clock pin, ``clk``, in the middle of the weight bus's pins. Its tree is built with the partition, and the top balances its own tree against the latency that the partition's timing views give.
 
-.. list-table:: Mean clock arrival at the partition's registers, from its ``clk`` pin (r11)
+.. list-table:: Mean clock arrival at the partition's registers, from its ``clk`` pin (r23)
    :header-rows: 1
 
    * - corner
      - arrival
    * - SS
-     - 204.5 ps
+     - 220.9 ps
    * - TT
-     - 147.3 ps
+     - 157.4 ps
    * - FF
-     - 114.8 ps
+     - 121.2 ps
 
-The figures are the same in both modes. Sign-off reports a skew of 26.9 ps across the partition. At SS every register behind a pin is clocked within 22.2 ps of the mean (the worst is a ``tile_data`` register at 226.8 ps), against the limit of 44.5 ps. The slowest clock transition is 29.2 ps at TT.
+The figures are the same in both modes. Sign-off reports a skew of 16.8 ps across the partition. At SS every register behind a pin is clocked within 7.6 ps of the mean (the worst is a ``u_scales`` register at 228.5 ps), against the limit of 44.5 ps. The slowest clock transition is 34.8 ps at TT.
 
 Chain pins across a channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
