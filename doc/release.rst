@@ -115,7 +115,7 @@ What stays open
 - The registers that load every cycle are the next cause of power: the lanes' product, activation and accumulator registers and the stations draw 3.8 mW a partition and 2.1 mW at the top (r20, r21). Of the strip's 258.0 mW, 184.0 mW are the SRAM adders of the limits, which no design change moves.
 - In four-state runs of the top's ``backpressure``, ``partial`` and ``framing`` benches, the lanes' overflow assertion fails on unknowns in the partitions that get no tile in a short batch, because their lanes run over input buffer words that were never written. It is the same on the 1.1 RTL and was not traced further (r22). Sign-off's simulator runs in two states and fills memories, so it does not see it.
 - Crosstalk, the typical-only SRAM views, the timer difference between sign-off and the layout tool, and the IR check run alone stay open as in release 1.1 below.
-- The integration notes' pin-group slack tables are still those of r11.
+- The integration notes' pin-group slack tables now come from r23 (``make pin-slack``). Its timer sessions read the output delays' reference clock arrival up to 31 ps away from sign-off at output ports, so the script never uses them there. A session file that lost lines but still ends in its closing line is not caught.
 
 Release 1.1
 -----------

@@ -86,6 +86,7 @@ The project needs the installed tools of the chip machine: the synthesis, layout
 | `make power-sources` | writes the top's feed points into its sign-off configuration from the power stage |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
 | `python3 scripts/power_breakdown.py build/signoff/LEVEL` | the power of a level's last sign-off run by kind of cell and by unit; `scripts/clock_gating_share.py` gives the share of registers behind a clock gate from a netlist |
+| `make pin-slack` | the partition's pin-group slack and clock figures for the integration notes, from sign-off's reports of both levels and a timer session of each level at SS and FF. It fails on a missing or cut-short report, but a session file that lost lines and still ends in its closing line is not caught |
 | `make activity-trace` | the workload bench of both levels with a monitor bound into the RTL, which counts MAC operand, weight bus and SRAM pin toggles by whether the cycle's result is used, into tables under `build/activity/` |
 | `make pictures` | the layout pictures in runs/ |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases/ |
