@@ -4,7 +4,15 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is the commit that holds the recorded figures of run r23, with no change to any input of the layout since the commit that r23 built (abdeb1b). It hands over the same strip as release 1.1, ``dms_top`` with its eight ``dms_partition`` instances, with the same ports, outline, pipeline and function, and with about 41% less power on the workload bench. Run r24 is the plain ``make signoff`` of the release commit from a fresh clone, and ``make handoff`` from the same build.
+Release 1.2 is commit 4b9afa7. It holds the recorded figures of run r23, with no change to any input of the layout since the commit that r23 built (abdeb1b). It hands over the same strip as release 1.1, ``dms_top`` with its eight ``dms_partition`` instances, with the same ports, outline, pipeline and function, and with about 41% less power on the workload bench. One plain ``make signoff`` of the release commit, from a fresh clone into an empty build folder, gave SIGNOFF PASS at both levels with the record check comparing and both power goals met, and every own check and flat timing passed (run r24). ``make handoff`` then wrote every view from the same build and read each one back:
+
+.. code-block:: text
+
+   SIGNOFF PASS dms_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   12 passed, 0 failed
+   exit 0
+   6 passed, 0 failed
 
 What changed since 1.1
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -246,6 +246,16 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      -
      - :doc:`r23_release_candidate`
+   * - r24
+     - both
+     - release 1.2: one plain make signoff from a clean checkout of the release commit 4b9afa7: SIGNOFF PASS at both levels with the record check and the power goals, 12 own checks passed, hand-off read back
+     - +10.3 (top)
+     - 0
+     - +9.5 (top, FF)
+     - 1 marker at global route
+     - 0
+     -
+     - :doc:`r24_release_1_2`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 

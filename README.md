@@ -8,7 +8,7 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 ## Status
 
-Release 1.2 is the commit that records the figures of run r23 together with this README; run r24 is one plain `make signoff`, with no flags, from a fresh clone of it into an empty build folder, and `make handoff` from the same build. It is a power recovery with the function unchanged: every SRAM is clocked through a gate on its own enable, which takes the strip from 438.5 to 258.0 mW on the workload bench. The sign-off configurations hold power goals beside the locked limits, at most 395 mW for the strip and 30 mW for a partition. [doc/release.rst](doc/release.rst) gives what changed since 1.1 and what stays open. The figures below are those of r23.
+Release 1.2 is commit 4b9afa7, which holds the recorded figures of run r23. One plain `make signoff`, with no flags, from a fresh clone of that commit into an empty build folder gave SIGNOFF PASS at both levels, sign-off's record check and both power goals included, and every own check and flat timing passed (run r24, 5,321 s); `make handoff` from the same build wrote the 26 hand-off views and read each one back. It is a power recovery with the function unchanged: every SRAM is clocked through a gate on its own enable, which takes the strip from 438.5 to 258.0 mW on the workload bench. The sign-off configurations hold power goals beside the locked limits, at most 395 mW for the strip and 30 mW for a partition. [doc/release.rst](doc/release.rst) gives what changed since 1.1 and what stays open. The figures below are those of r23, which r24 reproduced.
 
 Release 1.1 is commit 1a83e8e (runs r18 and r19). Release 1.0 (commit d92bcfc, run r15) was signed off in a run with `--record`, in which sign-off's record check does not compare, and its figures were committed only later, together with changes to the layout. A plain `make signoff` of the 1.0 commit therefore ends in SIGNOFF FAIL for the top on the record check: `cell_area_um2` 3,868.3 against the 3,756.4 of r11 that its `runs/signoff.csv` holds (r18 records the check on that layout).
 
