@@ -30,9 +30,11 @@ endef
 # Equivalence of a synthesized level with its RTL
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real
 # folder with every input one level below. Only exit code 0 is a pass.
-# $(call prove,TOP,OUT,NETLIST,STAGES,RTL,MACRO_LIBS,BLACKBOXES,CLOCKS,RESETS,REMOVED,CONSTANTS)
+# $(call prove,TOP,OUT,NETLIST,STAGES,RTL,MACRO_LIBS,BLACKBOXES,CLOCKS,RESETS,REMOVED,CONSTANTS,OPTIONS)
 # RESETS and CONSTANTS are words PORT=LEVEL. REMOVED names outputs that scan rewires:
 # they are taken off the reference and turned into wires in a copy of the netlist.
+# OPTIONS is one further line of the job, such as control_rule: off for a design with
+# several clocks, whose crossings the check then leaves to sign-off's crossing check.
 define prove
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(6)) $(addprefix --blackbox ,$(7)) \
@@ -41,8 +43,8 @@ define prove
 	  || { tail -n 30 $(2)/reference.log; exit 1; }
 	cp $(3) $(2)/in/netlist.v
 	for port in $(10); do \
-	  sed -i -E -e "/^module $(1)/,/;/{s/, *\<$$port\>//;s/\<$$port\>, *//}" \
-	    -e "s/^( *)output( .*)? $$port;/\1wire\2 $$port;/" $(2)/in/netlist.v; \
+	  perl -0pi -e 's/^(module $(1)\b[^;]*?)(,\s*\b'"$$port"'\b|\b'"$$port"'\b\s*,)/$$1/ms' $(2)/in/netlist.v; \
+	  sed -i -E -e "s/^( *)output( .*)? $$port;/\1wire\2 $$port;/" $(2)/in/netlist.v; \
 	done
 	cp -r $(4) $(2)/in/stages
 	sed -e 's|@TOP@|$(1)|g' \
@@ -51,6 +53,7 @@ define prove
 	    -e "s|@RESET@|$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(9))))|" \
 	    -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(11))))|" \
 	    tools/eqcheck/job.yaml.in > $(2)/job.yaml
+	$(if $(12),printf '%s\n' '$(12)' >> $(2)/job.yaml)
 	cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -n 30 eqcheck.log; exit 1; }
 	tail -n 5 $(2)/eqcheck.log
