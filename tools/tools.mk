@@ -60,6 +60,11 @@ define prove
 	touch $(2)/pass
 endef
 
+# Two-state build of a bench, as the sign-off command builds benches, into the folder OUT
+# $(call two_state_bench,OUT,TOP,FILE_LIST)
+two_state_bench = $(POPPY) verilate --binary --timing --top-module $(2) --timescale 1ns/1ps -Wno-fatal -j 4 \
+  --Mdir $(1) -f $(3) > $(1).log 2>&1 || { tail -n 30 $(1).log; exit 1; }
+
 # Four-state simulation of a file list, from X and without timing checks
 # $(call four_state_simulation,FILE_LIST,TOP,INCLUDE_DIR,THREADS)
 four_state_simulation = $(POPPY) sim -f $(1) --top $(2) $(if $(3),+incdir+$(3)) -nospecify --threads $(4) --build-threads $(4)
