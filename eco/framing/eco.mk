@@ -131,3 +131,46 @@ eco-framing-except-check: $(ECO_FRAMING)/eco/dms_top.odb
 	python3 eco/framing/frozen_except.py --check $(ECO_FRAMING)/eco/swept.txt signoff/dms_top_framing.toml
 
 .PHONY: eco-framing-except eco-framing-except-check
+
+# Pictures of the changed area: after the ECO with its new cells, then the same area of the
+# release with the cells that the ECO swept
+eco-framing-pictures: $(ECO_FRAMING)/final/dms_top.odb eco/framing/changed_area.tcl
+	rm -f $(ECO_FRAMING)/changed_area.txt
+	for side in after before; do \
+	  if [ $$side = after ]; then def=$(ECO_FRAMING)/final/dms_top.def; cells=$(ECO_FRAMING)/eco/added.txt; \
+	  else def=$(ECO_FRAMING_RELEASED)/dms_top.def; cells=$(ECO_FRAMING)/eco/swept.txt; fi; \
+	  FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_FRAMING) FLOW_DESIGN=dms_top ECO_DEF=$$def ECO_CELLS=$$cells \
+	    ECO_AREA=$(ECO_FRAMING)/changed_area.txt ECO_IMAGE=$(ECO_FRAMING)/changed_$$side.png QT_QPA_PLATFORM=offscreen \
+	    $(FLOW_VIEWER) -exit eco/framing/changed_area.tcl > $(ECO_FRAMING)/changed_$$side.log 2>&1 \
+	    || { tail -n 30 $(ECO_FRAMING)/changed_$$side.log; exit 1; }; \
+	done
+
+.PHONY: eco-framing-pictures
+
+# Release 1.2's bench on release 1.2's RTL and on the patched RTL, with a trace of every port
+# transfer. The traces must be equal but for STATUS bit 3 and the reads of index 0x06.
+ECO_FRAMING_COMPARE := $(ECO_FRAMING)/compare
+design_list = python3 -c "import json, sys; d = json.load(open('designs/dms_top.json')); print('\n'.join(eval(sys.argv[1])))"
+
+eco-framing-compare: $(ECO_FRAMING_SRC)/applied eco/framing/port_trace.sv eco/framing/compare_traces.py
+	rm -rf $(ECO_FRAMING_COMPARE) && mkdir -p $(ECO_FRAMING_COMPARE)
+	$(design_list) "d['files']" > $(ECO_FRAMING_COMPARE)/released.f
+	$(design_list) "d['files']" | sed 's|^|$(ECO_FRAMING_SRC)/|' > $(ECO_FRAMING_COMPARE)/patched.f
+	for side in released patched; do \
+	  ls rtl/models/*.sv >> $(ECO_FRAMING_COMPARE)/$$side.f; \
+	  $(design_list) "d['bench']['files']" >> $(ECO_FRAMING_COMPARE)/$$side.f; \
+	  echo eco/framing/port_trace.sv >> $(ECO_FRAMING_COMPARE)/$$side.f; \
+	  $(call two_state_bench,$(ECO_FRAMING_COMPARE)/$$side,dms_tb,$(ECO_FRAMING_COMPARE)/$$side.f); \
+	done
+	status=0; \
+	for run in $$($(design_list) "[p.split('=')[1] for p in d['bench']['plusargs']]"); do \
+	  for side in released patched; do \
+	    timeout 300 $(ECO_FRAMING_COMPARE)/$$side/Vdms_tb +test=$$run +period_ns=0.889 > $(ECO_FRAMING_COMPARE)/$$side.$$run.log 2>&1 \
+	      || { echo "FAIL $$side $$run: exit $$?"; status=1; }; \
+	  done; \
+	  echo -n "$$run: "; \
+	  python3 eco/framing/compare_traces.py $(ECO_FRAMING_COMPARE)/released.$$run.log $(ECO_FRAMING_COMPARE)/patched.$$run.log || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: eco-framing-compare
