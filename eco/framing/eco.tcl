@@ -91,6 +91,17 @@ proc constant_net {value} {
   return [dict get $::tie_nets $value]
 }
 
+# The port buffer on a port's net, whose pin PIN is on that net, or NULL
+proc port_buffer {net pin} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq $pin && [string match BUF* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 # A net of the plan: a new cone net, a pin or port of the released top, a new flop's output or
 # a constant
 proc plan_net {reference} {
@@ -115,6 +126,11 @@ proc plan_net {reference} {
       set bterm [[block] findBTerm [lindex $reference 1]]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "eco: no port net [lindex $reference 1]"
+      }
+      # Logic meets an input port behind its port buffer
+      set buffer [port_buffer [$bterm getNet] A]
+      if {$buffer ne "NULL"} {
+        return [pin_net $buffer Y]
       }
       return [$bterm getNet]
     }
@@ -152,10 +168,20 @@ foreach entry $eco_sinks {
     $iterm connect $net
     lappend rewired [list [$iterm getInst] $pin]
   } else {
+    # An output port is driven through its port buffer
     set bterm [[block] findBTerm $name]
-    set old [$bterm getNet]
-    $bterm disconnect
-    $bterm connect $net
+    set buffer [port_buffer [$bterm getNet] Y]
+    if {$buffer ne "NULL"} {
+      set iterm [$buffer findITerm A]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      lappend rewired [list $buffer A]
+    } else {
+      set old [$bterm getNet]
+      $bterm disconnect
+      $bterm connect $net
+    }
   }
   if {$old ne "NULL"} {
     lappend old_nets $old
