@@ -87,6 +87,13 @@ What is kept
 
 Its goals bound the ECO from the patch's size: ``cells_moved`` at most 0, ``cells_added`` at most 612, ``cells_removed`` at most 433 and ``nets_rerouted`` at most 2,780, each with its reason in the file.
 
+Tests
+-----
+
+The locked bench files change only in the patched copy. ``tb.patch`` adds two run names to the dispatch of ``dms_tb`` and includes the new bench code, ``tb/dms_tb_framing.svh``. ``model.patch`` teaches the reference model the break count and the framing bit, with a self-check of saturation, clears and resets. ``design.patch`` adds the runs ``+test=framing_count`` and ``+test=framing_saturation`` to the copy's bench list, and ``framing_cases.py`` writes their case folders with the copy's model when ``make eco-framing-src`` runs. :doc:`TESTS` gives the runs, their case format and the faults on which each check was seen to fail.
+
+With the two runs the bench takes about 42 s of Verilator on a quiet machine (49 s under load), over sign-off's aim of 40 s. The saturation run needs 131,070 cycles at least, since the cheapest break, a beat with both flags, is taken every second cycle.
+
 Equivalence
 -----------
 

@@ -11,6 +11,14 @@ ECO_FRAMING_FROZEN := $(SHARED_RTL) $(call level_rtl,rtl/partition) $(call level
 
 .PHONY: eco-framing eco-framing-src eco-framing-synth
 
+# Case folders of the framing-break runs, written by the copy's patched model
+ECO_FRAMING_CASES := $(ECO_FRAMING_SRC)/tests/cases/framing_saturation/steps.hex
+
+eco-framing-src: $(ECO_FRAMING_CASES)
+
+$(ECO_FRAMING_CASES): $(ECO_FRAMING_SRC)/applied eco/framing/framing_cases.py
+	python3 eco/framing/framing_cases.py $(ECO_FRAMING_SRC) $(ECO_FRAMING_SRC)/tests/cases
+
 eco-framing: eco-framing-synth
 
 # Patched copy of the frozen sources

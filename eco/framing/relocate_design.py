@@ -20,6 +20,10 @@ bench["files"] = [relocate(path) for path in bench["files"]]
 bench["data"] = [relocate(path) for path in bench["data"]]
 design["model"] = relocate(design["model"])
 
+# A run that names its case folder reads the copy's, where the new cases are written
+bench["plusargs"] = [" ".join(relocate(word[len("+cases="):]).join(["+cases=", ""]) if word.startswith("+cases=") else word
+                              for word in run.split()) for run in bench["plusargs"]]
+
 with open(args.design, "w") as stream:
     json.dump(design, stream, indent=2)
     stream.write("\n")
