@@ -3,6 +3,8 @@ Framing-break tests
 
 The new runs check ``FRAMING_BREAKS`` and the framing bit of ``STATUS`` through the ports alone, like the other runs of ``dms_tb``. Each run streams one or more case folders in steps. After every step the bench reads ``FRAMING_BREAKS`` and ``STATUS`` and compares the count, the framing bit and the error bit with the values that the reference model gives for the same beats. The folders are written at build time by ``eco/framing/framing_cases.py`` with the patched model of the copy, so the expected counts follow the model's framing rules and are never typed into the bench.
 
+The ``framing_count`` run starts every register from a random value (``+verilator+rand+reset+2`` with seed 7), so its resets at minimum length at time 0 act on a random start state.
+
 ``make eco-framing-src`` writes the folders into ``build/eco/framing/src/tests/cases``. The runs find them through ``+cases``, which the copy's design description points at the copy's case folder. The bench code is ``eco/framing/tb/dms_tb_framing.svh``, which ``tb.patch`` includes into ``dms_tb`` together with the two new names of the run dispatch.
 
 Runs

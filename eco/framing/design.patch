@@ -6,7 +6,7 @@
        "+test=min_resets",
 -      "+test=overflow"
 +      "+test=overflow",
-+      "+test=framing_count +cases=tests/cases",
++      "+test=framing_count +cases=tests/cases +verilator+rand+reset+2 +verilator+seed+7",
 +      "+test=framing_saturation +cases=tests/cases"
      ]
    },
