@@ -9,12 +9,18 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODEL_CORNERS := slow typical fast
 HANDOFF_SHIFT_MODEL_CORNERS := slow fast
 
+# The top after the framing ECO, in a folder beside the release's: the release's manifest would
+# take a folder inside its own for an unlisted file. Release 1.2's partition views are copied in
+# beside the ECO top's, so that the folder is a whole hand-off and reads back as one.
+HANDOFF_FRAMING := $(BUILD)/handoff_framing
+HANDOFF_FRAMING_BUILD := $(BUILD)/eco/framing
+
 .PHONY: handoff handoff-check
 
 # Copies of the final stage's GDS and parasitics and of the partition's views
-# $(call handoff_copy,SOURCE,PRODUCER)
+# $(call handoff_copy,SOURCE,PRODUCER[,FOLDER])
 define handoff_copy
-$(HANDOFF)/$(notdir $(1)): $(2)
+$(or $(3),$(HANDOFF))/$(notdir $(1)): $(2)
 	@mkdir -p $$(@D)
 	cp $(1) $$@
 endef
@@ -35,15 +41,17 @@ $(foreach view,dms_partition.lef $(foreach corner,$(HANDOFF_CORNERS),dms_partiti
 handoff_inputs = flow/stages/handoff.tcl $(FLOW_LIBS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc \
   $(wildcard $(FLOW_HOOKS)/*.tcl)
 
-# One session of the hand-off stage. A constraint that names nothing fails it.
-# $(call handoff_session,LEVEL,VIEW,LOG,ENV,OUTPUTS)
+# One session of the hand-off stage on the final layout of a build folder, by default the
+# level's own, into a hand-off folder, by default build/handoff. A constraint that names
+# nothing fails it.
+# $(call handoff_session,LEVEL,VIEW,LOG,ENV,OUTPUTS[,LEVEL_BUILD,FOLDER])
 define handoff_session
-	mkdir -p $(BUILD)/$(1)/handoff
-	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/$(1) FLOW_DESIGN=$(1) FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) \
-	  FLOW_THREADS=$(HANDOFF_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_HANDOFF=$(HANDOFF) FLOW_VIEW=$(2) $(4) \
-	  timeout $(HANDOFF_TIMEOUT) $(OPENROAD_EXE) -exit flow/stages/handoff.tcl > $(BUILD)/$(1)/handoff/$(3).log 2>&1 \
-	  || { tail -n 30 $(BUILD)/$(1)/handoff/$(3).log; rm -f $(5); exit 1; }
-	@if grep -E "WARNING STA-[0-9]+\].* not found" $(BUILD)/$(1)/handoff/$(3).log; then rm -f $(5); exit 1; fi
+	mkdir -p $(or $(6),$(BUILD)/$(1))/handoff
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(or $(6),$(BUILD)/$(1)) FLOW_DESIGN=$(1) FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  FLOW_THREADS=$(HANDOFF_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_HANDOFF=$(or $(7),$(HANDOFF)) FLOW_VIEW=$(2) $(4) \
+	  timeout $(HANDOFF_TIMEOUT) $(OPENROAD_EXE) -exit flow/stages/handoff.tcl > $(or $(6),$(BUILD)/$(1))/handoff/$(3).log 2>&1 \
+	  || { tail -n 30 $(or $(6),$(BUILD)/$(1))/handoff/$(3).log; rm -f $(5); exit 1; }
+	@if grep -E "WARNING STA-[0-9]+\].* not found" $(or $(6),$(BUILD)/$(1))/handoff/$(3).log; then rm -f $(5); exit 1; fi
 endef
 
 # Netlists of both levels and the top's abstract
@@ -59,11 +67,11 @@ $(HANDOFF)/dms_top.v $(HANDOFF)/dms_top_pg.v $(HANDOFF)/dms_top.lef &: $(BUILD)/
 HANDOFF_WRITTEN += $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).v $(HANDOFF)/$(level)_pg.v) $(HANDOFF)/dms_top.lef
 
 # Constraints of each level and mode
-# $(call handoff_constraints,LEVEL,MODE)
+# $(call handoff_constraints,LEVEL,MODE[,LEVEL_BUILD,FOLDER,LIST])
 define handoff_constraints
-$(HANDOFF)/$(1)_$(2).sdc: $(BUILD)/$(1)/final/$(1).odb $(call handoff_inputs,$(1))
-	$(call handoff_session,$(1),constraints,constraints_$(2),SIGNOFF_MODE=$(2),$(HANDOFF)/$(1)_$(2).sdc)
-HANDOFF_WRITTEN += $(HANDOFF)/$(1)_$(2).sdc
+$(or $(4),$(HANDOFF))/$(1)_$(2).sdc: $(or $(3),$(BUILD)/$(1))/final/$(1).odb $(call handoff_inputs,$(1))
+	$(call handoff_session,$(1),constraints,constraints_$(2),SIGNOFF_MODE=$(2),$(or $(4),$(HANDOFF))/$(1)_$(2).sdc,$(3),$(4))
+$(or $(5),HANDOFF_WRITTEN) += $(or $(4),$(HANDOFF))/$(1)_$(2).sdc
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
 
@@ -77,13 +85,13 @@ $(BUILD)/dms_top/handoff/dms_top_%_undriven.sdc: $(HANDOFF)/dms_top_%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# $(call handoff_model,CORNER,MODE,FILE)
+# $(call handoff_model,CORNER,MODE,FILE[,LEVEL_BUILD,FOLDER,LIST])
 define handoff_model
-$(HANDOFF)/$(3): $(BUILD)/dms_top/final/dms_top.odb $(BUILD)/dms_top/handoff/dms_top_$(2)_undriven.sdc \
+$(or $(5),$(HANDOFF))/$(3): $(or $(4),$(BUILD)/dms_top)/final/dms_top.odb $(or $(4),$(BUILD)/dms_top)/handoff/dms_top_$(2)_undriven.sdc \
   $(PARTITION_VIEWS)/dms_partition_slow.lib $(call handoff_inputs,dms_top)
 	$(call handoff_session,dms_top,model,model_$(2)_$(1),FLOW_CORNER=$(1) FLOW_MODEL_MODE=$(2) \
-	  FLOW_MODEL_SDC=$(BUILD)/dms_top/handoff/dms_top_$(2)_undriven.sdc FLOW_MODEL_FILE=$(3),$(HANDOFF)/$(3))
-HANDOFF_WRITTEN += $(HANDOFF)/$(3)
+	  FLOW_MODEL_SDC=$(or $(4),$(BUILD)/dms_top)/handoff/dms_top_$(2)_undriven.sdc FLOW_MODEL_FILE=$(3),$(or $(5),$(HANDOFF))/$(3),$(4),$(5))
+$(or $(6),HANDOFF_WRITTEN) += $(or $(5),$(HANDOFF))/$(3)
 endef
 $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_model,$(corner),func,dms_top_$(corner).lib)))
 $(foreach corner,$(HANDOFF_SHIFT_MODEL_CORNERS),$(eval $(call handoff_model,$(corner),shift,dms_top_shift_$(corner).lib)))
@@ -96,12 +104,46 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --stage final $(notdir $(HANDOFF_FROM_FINAL)) \
 	  --stage views $(notdir $(HANDOFF_FROM_VIEWS)) --stage handoff $(notdir $(HANDOFF_WRITTEN)) -o $@
 
-handoff: final-partition final-top $(HANDOFF)/manifest.tsv
+# The top after the framing ECO: its own views from the ECO's final layout, and copies of the
+# partition's views from the release's folder
+HANDOFF_FRAMING_FROM_FINAL := $(HANDOFF_FRAMING)/dms_top.gds
+$(eval $(call handoff_copy,$(HANDOFF_FRAMING_BUILD)/final/dms_top.gds,$(HANDOFF_FRAMING_BUILD)/final/dms_top.gds,$(HANDOFF_FRAMING)))
+$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_copy,$(HANDOFF_FRAMING_BUILD)/final/dms_top_$(corner).spef,$(HANDOFF_FRAMING_BUILD)/final/dms_top_slow.spef,$(HANDOFF_FRAMING))) \
+  $(eval HANDOFF_FRAMING_FROM_FINAL += $(HANDOFF_FRAMING)/dms_top_$(corner).spef))
+
+HANDOFF_FRAMING_FROM_RELEASE :=
+$(foreach file,$(filter $(HANDOFF)/dms_partition%,$(HANDOFF_FROM_FINAL) $(HANDOFF_FROM_VIEWS) $(HANDOFF_WRITTEN)), \
+  $(eval $(call handoff_copy,$(file),$(file),$(HANDOFF_FRAMING))) \
+  $(eval HANDOFF_FRAMING_FROM_RELEASE += $(HANDOFF_FRAMING)/$(notdir $(file))))
+
+HANDOFF_FRAMING_WRITTEN := $(HANDOFF_FRAMING)/dms_top.v $(HANDOFF_FRAMING)/dms_top_pg.v $(HANDOFF_FRAMING)/dms_top.lef
+$(HANDOFF_FRAMING_WRITTEN) &: $(HANDOFF_FRAMING_BUILD)/final/dms_top.odb $(call handoff_inputs,dms_top)
+	$(call handoff_session,dms_top,netlist,netlist,,$(HANDOFF_FRAMING_WRITTEN),$(HANDOFF_FRAMING_BUILD),$(HANDOFF_FRAMING))
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,dms_top,$(mode),$(HANDOFF_FRAMING_BUILD),$(HANDOFF_FRAMING),HANDOFF_FRAMING_WRITTEN)))
+
+$(HANDOFF_FRAMING_BUILD)/handoff/dms_top_%_undriven.sdc: $(HANDOFF_FRAMING)/dms_top_%.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_model,$(corner),func,dms_top_$(corner).lib,$(HANDOFF_FRAMING_BUILD),$(HANDOFF_FRAMING),HANDOFF_FRAMING_WRITTEN)))
+$(foreach corner,$(HANDOFF_SHIFT_MODEL_CORNERS),$(eval $(call handoff_model,$(corner),shift,dms_top_shift_$(corner).lib,$(HANDOFF_FRAMING_BUILD),$(HANDOFF_FRAMING),HANDOFF_FRAMING_WRITTEN)))
+
+HANDOFF_FRAMING_FILES := $(HANDOFF_FRAMING_FROM_FINAL) $(HANDOFF_FRAMING_FROM_RELEASE) $(HANDOFF_FRAMING_WRITTEN)
+
+$(HANDOFF_FRAMING)/manifest.tsv: $(HANDOFF_FRAMING_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF_FRAMING) --stage final $(notdir $(HANDOFF_FRAMING_FROM_FINAL)) \
+	  --stage release $(notdir $(HANDOFF_FRAMING_FROM_RELEASE)) --stage handoff $(notdir $(HANDOFF_FRAMING_WRITTEN)) -o $@
+
+handoff: final-partition final-top eco-framing $(HANDOFF)/manifest.tsv $(HANDOFF_FRAMING)/manifest.tsv
 	$(MAKE) --no-print-directory handoff-check
 
-# Read-back of the views as their users read them. HANDOFF_CHECKED may name
-# another folder of views.
+# Read-back of the views as their users read them, the release's and then the
+# framing ECO's. HANDOFF_CHECKED and HANDOFF_FRAMING_CHECKED may name other
+# folders of views.
 HANDOFF_CHECKED ?= $(HANDOFF)
+HANDOFF_FRAMING_CHECKED ?= $(HANDOFF_FRAMING)
 HANDOFF_CHECK_WORK := $(BUILD)/handoff_check
 HANDOFF_PYTHON ?= $(PYTHON_EXE)
 
@@ -119,12 +161,13 @@ HANDOFF_MODEL_TOLERANCE := 2
 
 HANDOFF_CHECK_STEPS := handoff-check-manifest handoff-check-sdc handoff-check-layout handoff-check-timing \
   handoff-check-supply handoff-check-model
+HANDOFF_FRAMING_CHECK_STEPS := $(HANDOFF_CHECK_STEPS:handoff-check-%=handoff-check-framing-%) handoff-check-framing-lef
 
-.PHONY: $(HANDOFF_CHECK_STEPS)
+.PHONY: $(HANDOFF_CHECK_STEPS) $(HANDOFF_FRAMING_CHECK_STEPS)
 
 handoff-check:
 	@passed=0; failed=0; \
-	for step in $(HANDOFF_CHECK_STEPS); do \
+	for step in $(HANDOFF_CHECK_STEPS) $(HANDOFF_FRAMING_CHECK_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
@@ -204,3 +247,28 @@ handoff-check-model:
 	$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_model_check,$(corner),func,dms_top_$(corner).lib,$(HANDOFF_MODEL_PORTS))) \
 	$(foreach corner,$(HANDOFF_SHIFT_MODEL_CORNERS),$(call handoff_model_check,$(corner),shift,dms_top_shift_$(corner).lib,$(HANDOFF_SHIFT_MODEL_PORTS))) \
 	test $$failed -eq 0
+
+# The same read-back of the framing ECO's folder
+# $(call handoff_check_framing,STEP)
+define handoff_check_framing
+$(1:handoff-check-%=handoff-check-framing-%):
+	@$$(MAKE) --no-print-directory $(1) HANDOFF_CHECKED=$$(HANDOFF_FRAMING_CHECKED) HANDOFF_CHECK_WORK=$$(HANDOFF_CHECK_WORK)/framing
+endef
+$(foreach step,$(HANDOFF_CHECK_STEPS),$(eval $(call handoff_check_framing,$(step))))
+
+# Pins and outline are frozen by the ECO, so the abstract of its top must equal the release's
+handoff-check-framing-lef:
+	@mkdir -p $(HANDOFF_CHECK_WORK)/framing
+	@for lef in $(HANDOFF_CHECKED)/dms_top.lef $(HANDOFF_FRAMING_CHECKED)/dms_top.lef; do \
+	  if [ ! -s $$lef ]; then echo "FAIL handoff_framing_lef: missing $$lef"; exit 1; fi; \
+	done
+	@diff $(HANDOFF_CHECKED)/dms_top.lef $(HANDOFF_FRAMING_CHECKED)/dms_top.lef > $(HANDOFF_CHECK_WORK)/framing/dms_top_lef.diff; \
+	status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  head -n 20 $(HANDOFF_CHECK_WORK)/framing/dms_top_lef.diff; \
+	  echo "FAIL handoff_framing_lef: $(HANDOFF_FRAMING_CHECKED)/dms_top.lef differs from $(HANDOFF_CHECKED)/dms_top.lef" \
+	    "in $$(grep -c '^[<>]' $(HANDOFF_CHECK_WORK)/framing/dms_top_lef.diff) lines, see $(HANDOFF_CHECK_WORK)/framing/dms_top_lef.diff"; \
+	  exit 1; \
+	fi; \
+	echo "PASS handoff_framing_lef: $(HANDOFF_FRAMING_CHECKED)/dms_top.lef equals $(HANDOFF_CHECKED)/dms_top.lef" \
+	  "($$(wc -l < $(HANDOFF_CHECKED)/dms_top.lef) lines)"

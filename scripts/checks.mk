@@ -107,19 +107,28 @@ check-scan-dms_top:
 # Control outputs after the minimum resets, on the RTL and on the synthesized netlists
 check-reset-unknowns: check-reset-unknowns-rtl check-reset-unknowns-synth
 
-check-reset-unknowns-rtl:
+# $(call reset_on_rtl,DIR,SOURCES)
+define reset_on_rtl
 	$(need_simulator)
-	@rm -rf $(OWN_CHECKS)/reset/rtl && mkdir -p $(OWN_CHECKS)/reset/rtl
-	@printf '%s\n' $(TOP_RTL) $(wildcard rtl/models/*.sv) scripts/reset_unknowns_tb.sv > $(OWN_CHECKS)/reset/rtl/files.f
-	@$(call judged_simulation,$(OWN_CHECKS)/reset/rtl,dms_reset_unknowns_tb,RESET)
+	@rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(2) scripts/reset_unknowns_tb.sv > $(1)/files.f
+	@$(call judged_simulation,$(1),dms_reset_unknowns_tb,RESET)
+endef
+
+# $(call reset_on_netlists,DIR,NETLISTS)
+define reset_on_netlists
+	$(need_simulator)
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(call cell_models,$(1)/cells.v,$(2))
+	@printf '%s\n' $(1)/cells.v $(PARTITION_MACRO_MODELS) $(TOP_MACRO_MODELS) $(2) scripts/reset_unknowns_tb.sv > $(1)/files.f
+	@$(call judged_simulation,$(1),dms_reset_unknowns_tb,RESET)
+endef
+
+check-reset-unknowns-rtl:
+	$(call reset_on_rtl,$(OWN_CHECKS)/reset/rtl,$(TOP_RTL) $(wildcard rtl/models/*.sv))
 
 check-reset-unknowns-synth:
-	$(need_simulator)
-	@rm -rf $(OWN_CHECKS)/reset/synth && mkdir -p $(OWN_CHECKS)/reset/synth
-	@$(call cell_models,$(OWN_CHECKS)/reset/synth/cells.v,$(PARTITION_NETLIST) $(TOP_NETLIST))
-	@printf '%s\n' $(OWN_CHECKS)/reset/synth/cells.v $(PARTITION_MACRO_MODELS) $(TOP_MACRO_MODELS) \
-	  $(PARTITION_NETLIST) $(TOP_NETLIST) scripts/reset_unknowns_tb.sv > $(OWN_CHECKS)/reset/synth/files.f
-	@$(call judged_simulation,$(OWN_CHECKS)/reset/synth,dms_reset_unknowns_tb,RESET)
+	$(call reset_on_netlists,$(OWN_CHECKS)/reset/synth,$(PARTITION_NETLIST) $(TOP_NETLIST))
 
 # Targets read from the layouts
 check-slvt-share:
@@ -179,3 +188,60 @@ check-flat-timing:
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# Own checks of the top after the framing ECO
+# The release's checks on the ECO's files, into a folder of their own. The partition is release
+# 1.2's, so the checks that read only the partition are not repeated.
+OWN_CHECKS_FRAMING := $(OWN_CHECKS)/framing
+FRAMING_FINAL = $(ECO_FRAMING)/final
+FRAMING_CHAIN_REPORT = $(ECO_FRAMING)/chains.rpt
+FRAMING_LEVEL_REPORTS ?= $(BUILD)/signoff/dms_partition/report.json $(BUILD)/signoff/dms_top_framing/report.json
+
+OWN_FRAMING_CHECK_STEPS := check-flat-timing-framing check-slvt-share-framing check-ir-drop-framing \
+  check-scan-framing check-reset-unknowns-rtl-framing check-reset-unknowns-synth-framing \
+  check-reset-unknowns-final-framing check-channels-framing check-outline-framing check-port-edges-framing
+
+.PHONY: own-checks-framing $(OWN_FRAMING_CHECK_STEPS)
+
+own-checks-framing:
+	@passed=0; failed=0; \
+	for step in $(OWN_FRAMING_CHECK_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-flat-timing-framing:
+	@$(MAKE) --no-print-directory check-flat-timing OWN_CHECKS=$(OWN_CHECKS_FRAMING) \
+	  FLAT_TOP_NETLIST=$(FRAMING_FINAL)/dms_top.v FLAT_TOP_SPEF=$(FRAMING_FINAL)/dms_top_CORNER.spef
+
+check-slvt-share-framing:
+	@python3 scripts/check_slvt_share.py $(addprefix --lef ,$(CHECK_LEFS)) $(FRAMING_FINAL)/dms_top.def
+
+check-ir-drop-framing:
+	@python3 scripts/check_ir_drop.py $(FRAMING_LEVEL_REPORTS)
+
+# Every chain of the strip, with the routed partition
+check-scan-framing:
+	@$(MAKE) --no-print-directory check-scan-dms_top OWN_CHECKS=$(OWN_CHECKS_FRAMING) OWN_STAGE=final \
+	  TOP_CHECK_NETLIST=$(FRAMING_FINAL)/dms_top.v TOP_CHAIN_REPORT=$(FRAMING_CHAIN_REPORT)
+
+check-reset-unknowns-rtl-framing:
+	$(call reset_on_rtl,$(OWN_CHECKS_FRAMING)/reset/rtl,$(ECO_FRAMING_TOP_RTL) $(wildcard $(ECO_FRAMING_SRC)/rtl/models/*.sv))
+
+check-reset-unknowns-synth-framing:
+	$(call reset_on_netlists,$(OWN_CHECKS_FRAMING)/reset/synth,$(PARTITION_NETLIST) $(ECO_FRAMING_NETLIST))
+
+check-reset-unknowns-final-framing:
+	$(call reset_on_netlists,$(OWN_CHECKS_FRAMING)/reset/final,$(FLAT_PARTITION_NETLIST) $(FRAMING_FINAL)/dms_top.v)
+
+# Outline, pins and partition placement are frozen by the ECO, so these must pass as for the release
+check-channels-framing:
+	@python3 scripts/check_channels.py --lef $(PARTITION_CHECK_LEF) $(FRAMING_FINAL)/dms_top.def
+
+check-outline-framing:
+	@python3 scripts/check_outline.py $(FRAMING_FINAL)/dms_top.def
+
+check-port-edges-framing:
+	@python3 scripts/check_port_edges.py $(FRAMING_FINAL)/dms_top.def
