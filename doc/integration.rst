@@ -6,7 +6,7 @@ shaoyang-dms is delivered as one hard block, ``dms_top``, of 832.464 x 208.44 um
 Hand-off views
 --------------
 
-The block is handed over as release 1.1 (see :doc:`release`). ``make handoff`` writes every view below into ``build/handoff/`` from the routed layouts, with ``manifest.tsv`` naming each file's level, view, corner or mode, the stage that wrote it and its checksum. ``make handoff-check`` reads every view back as its user would, and runs at the end of ``make handoff`` (r14, r15, r17, r19).
+The block is handed over as release 1.3 (see :doc:`release`), whose top is release 1.2's with the framing ECO (see below). ``make handoff`` writes every view below into ``build/handoff/`` from the routed layouts, with ``manifest.tsv`` naming each file's level, view, corner or mode, the stage that wrote it and its checksum. ``make handoff-check`` reads every view back as its user would, and runs at the end of ``make handoff`` (r14, r15, r17, r19).
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +43,15 @@ The top's Liberty models are written without driving cells on the ports, so the 
    set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 Every other arc of the model agreed with the routed top within 0.6 ps at the ports that the read-back compares (r14). The typical model serves the chip's power analysis. The shift-mode models time chip-level scan through the strip, under the block's shift constraints: they hold the arcs of ``scan_in``, ``scan_out`` and ``scan_en`` that the functional models cut, and agree with the routed top within 0.8 ps at the seven scan ports compared (r17).
+
+Release 1.3: the framing ECO
+----------------------------
+
+Release 1.3 is release 1.2 with one function added by an ECO on the routed top: a record of framing breaks on the tile stream, in ``STATUS`` bit 3 and the new read-only register ``FRAMING_BREAKS`` at index 0x06, cleared by ``ERROR_CLEAR`` bit 1 ("Framing status" in :doc:`interface`). A host that never reads them sees release 1.2 at every port, but for two things: ``STATUS`` bit 3 is set after a framing break, and an access to index 0x06 takes the time of a core-domain access. Software that masked ``STATUS`` to bits 0 to 2 needs no change.
+
+The partition is untouched: its GDS, LEF, Liberty, netlist and SPEF are those of release 1.2. The top's pins, pin shapes, pin order and outline are frozen, so its LEF equals release 1.2's, and sign-off's frozen check and a diff of the two LEF files in ``make handoff-check`` show it. ``make handoff`` writes the ECO top's views into ``build/handoff_framing/``, with the same kinds, corners and modes as the table above and a copy of the partition's views, and ``make handoff-check`` reads them back as it reads release 1.2's.
+
+The ECO is an all-layer one. Release 1.2's base layers hold no spare cells, so the ECO places new cells in free rows of the top, next to the register port, the core registers and the dispatcher, and routes them on M2 to M7. No cell of release 1.2 moved or changed size, and the M8 and M9 straps with the V7 and V8 vias are as they were, so the chip's supply connection is unchanged. The cells that the new logic replaced were removed. The chip therefore needs the top's new GDS and all its other views, not only new masks above some metal. Eighteen flip-flops are new. They are scan flip-flops on chains 8 (17 of them) and 9 (one), which are now 3,023 and 3,008 long, so a chip-level test program must take those lengths from the ECO top's netlist. A later change made in the metal layers alone would need spare gates and flip-flops that some release puts into the base layers first, as ``eco/framing/README.rst`` describes.
 
 Pins and edges
 --------------

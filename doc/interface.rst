@@ -200,12 +200,12 @@ Registers in the core domain are reached through a crossing into ``clk``. An acc
      - ``STATUS``
      - read
      - core
-     - bit 0 busy, bit 1 error, bit 2 run, bits 31:16 batches completed since reset, modulo 65536
+     - bit 0 busy, bit 1 error, bit 2 run, bit 3 framing (added in release 1.3), bits 31:16 batches completed since reset, modulo 65536
    * - 0x03
      - ``ERROR_CLEAR``
      - write
      - core
-     - a write with bit 0 at 1 clears the error bit
+     - a write with bit 0 at 1 clears the error bit, and with bit 1 at 1 (added in release 1.3) the framing bit and ``FRAMING_BREAKS``
    * - 0x04
      - ``BANK_WRITE``
      - write
@@ -216,13 +216,51 @@ Registers in the core domain are reached through a crossing into ``clk``. An acc
      - write
      - core
      - bits 9:0 word address. Copies that bank word into the staging word
+   * - 0x06
+     - ``FRAMING_BREAKS``
+     - read
+     - core
+     - bits 15:0 framing breaks since the last clear or core reset, held at 0xFFFF once reached, reset 0 (added in release 1.3)
    * - 0x08 to 0x0F
      - ``BANK_DATA0`` to ``BANK_DATA7``
      - read, write
      - register
      - bits ``32i+31:32i`` of the 256-bit staging word, no reset
 
-Reads of a write-only register and accesses to other indexes return 0 and change nothing. A write's data bits that have no field are ignored.
+Reads of a write-only register and accesses to other indexes return 0 and change nothing. A write's data bits that have no field are ignored. A write to ``FRAMING_BREAKS`` changes nothing.
+
+Framing status
+~~~~~~~~~~~~~~
+
+Release 1.3 adds a record of the framing breaks, made as an ECO on the release 1.2 layout. A framing break is one of the two cases in "Frame recovery": ``raw_last`` on a beat that is not the last beat of a tile, or ``raw_first`` on any beat but the first of a frame. Every break sets the framing bit, ``STATUS`` bit 3, and adds 1 to ``FRAMING_BREAKS``. A beat that carries both ``raw_first`` and ``raw_last`` is one break, whether it arrives in a frame or while the engine hunts. Beats that the engine drops while it hunts, between frames or after a reset, are not breaks. The bit stays set and the count keeps counting until a write of ``ERROR_CLEAR`` with bit 1 at 1 or a core reset. The count stops at 0xFFFF and does not wrap.
+
+The count is kept in ``clk`` cycles. The break is counted in the cycle after the beat that the dispatcher takes as a break, and the clear acts in the cycle in which the core carries out the ``ERROR_CLEAR`` write. The cases that can meet are these:
+
+.. list-table:: Meeting cases of the framing status
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a break and a clear in the same ``clk`` cycle
+     - the break wins: the bit ends at 1 and the count at 1
+   * - a break and a ``STATUS`` or ``FRAMING_BREAKS`` read in the same cycle
+     - the read returns the bit and the count as they stood before that break
+   * - a break when the count is 0xFFFF
+     - the count stays at 0xFFFF and the bit at 1
+   * - ``ERROR_CLEAR`` with bit 0 alone
+     - clears the error bit only
+   * - ``ERROR_CLEAR`` with bit 1 alone
+     - clears the framing bit and the count only
+   * - ``ERROR_CLEAR`` with bits 0 and 1
+     - clears all three in one write
+   * - a core reset
+     - clears the bit and the count, as it clears the error bit
+   * - a register-domain reset alone
+     - leaves the bit and the count as they are
+   * - a clear carried out twice, after a reset in the middle of its crossing
+     - the same as once, but that a break between the two is cleared as well
+
+Apart from this record, release 1.3 behaves exactly as release 1.2 at every port. An access to index 0x06 is now carried out in the core, so it takes the time of a core-domain access rather than the 2 cycles of release 1.2's unused index.
 
 The run bit lets batches start. When it is cleared the batch in flight finishes, and busy then falls. Busy is 1 from the start of a batch to the end of its last layer. A ``BANK_WRITE`` or ``BANK_READ`` while busy is acknowledged, changes neither the banks nor the staging word, and sets the error bit, which stays set until ``ERROR_CLEAR``. Every core-domain access has the same effect if it is carried out twice, which a reset in the middle of a crossing can cause.
 
@@ -326,9 +364,9 @@ Each reset passes through a two-stage synchronizer in its own domain, with no as
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - 2 synchronizer stages and the front end's state
 
-A core reset clears the dispatcher, the sequencer, the merge and every partition's control, and clears the run bit, the error bit and the batch count. The banks and the SRAMs inside the partitions keep their contents. The engine then hunts for ``raw_first``, and an output frame in flight is cut off without ``rgb_last``. A core-domain access that is in flight when a core reset arrives is acknowledged once the reset ends. It was carried out either before the reset, which then clears what it set in the core's registers, or after it, and the host cannot tell which. After a core reset the host should therefore write ``CONTROL`` again. A ``BANK_WRITE`` in flight has written its word in either case, because the banks are not reset.
+A core reset clears the dispatcher, the sequencer, the merge and every partition's control, and clears the run bit, the error bit, the batch count and, from release 1.3, the framing bit and ``FRAMING_BREAKS``. The banks and the SRAMs inside the partitions keep their contents. The engine then hunts for ``raw_first``, and an output frame in flight is cut off without ``rgb_last``. A core-domain access that is in flight when a core reset arrives is acknowledged once the reset ends. It was carried out either before the reset, which then clears what it set in the core's registers, or after it, and the host cannot tell which. After a core reset the host should therefore write ``CONTROL`` again. A ``BANK_WRITE`` in flight has written its word in either case, because the banks are not reset.
 
-A register-domain reset alone clears the front end and drops ``reg_ack``. The staging word and the payload of a crossing are not reset, so a crossing in flight completes in the core with its old data or not at all. The host must restart its access after the reset.
+A register-domain reset alone clears the front end and drops ``reg_ack``. It leaves every core-domain register, the framing bit and ``FRAMING_BREAKS`` among them. The staging word and the payload of a crossing are not reset, so a crossing in flight completes in the core with its old data or not at all. The host must restart its access after the reset.
 
 In scan mode (``test_mode`` at 1) the synchronizers are bypassed, and each reset pin acts directly on its domain's registers.
 
