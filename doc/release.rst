@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one function added by an ECO on the routed top: a record of framing breaks on the tile stream, in ``STATUS`` bit 3 and the read-only register ``FRAMING_BREAKS`` at index 0x06, which ``ERROR_CLEAR`` bit 1 clears ("Framing status" in :doc:`interface`). The dispatcher used to discard an incomplete tile without a trace, so the host could not tell that the front end had lost one. Every other register, every output beat, the batch cycles and the broadcast and chain latencies are those of release 1.2.
+
+Release 1.2's RTL, testbench, constraints and flow scripts are unchanged, and ``make`` still rebuilds its databases. The ECO is a patch to a copy of the sources and a scripted stage on a copy of the released top's routed database (``eco/framing/``, ``make eco-framing``). It has its own sign-off configuration, ``signoff/dms_top_framing.toml``, with the top's locked limits, a ``[frozen]`` table that starts from release 1.2's routed top, and goals for its size. The partition and its views are release 1.2's.
+
+Its recorded figures are those of the ECO top's whole sign-off run r26, with the power figure recorded again in r27 after a sign-off run of the partition in the same build. Every check that judges the ECO top passed in r26. The power figure of the strip on the workload bench is 257.997 mW, 0.04 mW over release 1.2's.
+
+What the ECO did not keep frozen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO kept the top's ports, pin shapes, pin order and outline, so its LEF equals release 1.2's byte for byte, and it kept the M8 and M9 straps with their V7 and V8 vias. No start cell moved or changed size. It did not keep these:
+
+- The base layers and M1 to M7. Release 1.2 holds no spare cells, so the 556 new cells of the patch (538 gates and 18 flip-flops) and 2 repair buffers were placed in free rows, and 2,011 nets were routed again, the new ones and some neighbours that the router moved. A later metal-only change would need spare cells that some release places first.
+- The netlist and logic, by the nature of the change. 305 cells that fed only the changed registers were swept. They are listed by name in the configuration's ``except``.
+- The clock tree's sinks. The 18 new flip-flops hang on existing leaf nets, next to flip-flops of the same clock, and no clock buffer was added or moved.
+- The scan chains. The new flip-flops are scan flip-flops on chains 8 and 9, which grew from 3,006 and 3,007 to 3,023 and 3,008.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (r23, r24)
+     - 1.3 (r26, r27)
+   * - setup, func, SS (sign-off), partition / top
+     - +27.5 / +10.3 ps
+     - +27.5 / +11.6 ps
+   * - hold, FF (sign-off), partition / top
+     - +10.0 / +9.5 ps
+     - +10.0 / +8.4 ps
+   * - flat timing, func, setup at SS / hold at FF
+     - +12.9 / +9.4 ps
+     - +10.8 / +8.3 ps
+   * - static IR drop, partition / top / summed
+     - 0.156% / 0.746% / 0.902%
+     - 0.156% / 0.737% / 0.893%
+   * - power, workload, TT, top's own / strip
+     - 37.885 / 257.957 mW
+     - 37.925 / 257.997 mW
+   * - top cell area
+     - 3,908.5 um2
+     - 3,933.8 um2
+   * - synthesized cells of the top (sign-off's count)
+     - 13,066
+     - 13,070
+   * - cells added / removed / resized / moved (frozen check)
+     -
+     - 558 / 305 / 0 / 0
+   * - nets rerouted
+     -
+     - 2,011
+   * - batch cycles
+     - 61,635
+     - 61,635
+
+The ECO took two rounds. The first (r25) wired 20 register-port inputs straight to their ports, beside the port buffers, which sign-off's electrical check failed. The second (r26) meets every port behind its buffer.
+
+How the change is covered:
+
+- ``make eco-framing-equivalence`` proves the ECO top's final netlist equal to the patched RTL, and sign-off's ``equiv`` and ``rtl`` checks compare it with the patched synthesis and sources.
+- Release 1.2's bench, unchanged, gives the same trace of every port transfer on release 1.2's RTL and on the patched RTL in all nine runs, but for ``STATUS`` bit 3 and the one access of index 0x06 in the registers run (``make eco-framing-compare``). The equivalence checker could not state this, because ``STATUS`` bit 3 differs after any break and a job cannot mask one bit of a register read.
+- Two new bench runs check the register against the reference model: every kind of break, drops while hunting, reads in traffic, clears of bit 0, bit 1 and both, a clear swept across a break, saturation at 0xFFFF, a core reset in a frame, a register reset in each cycle of a read, and both resets at their minimum lengths from a random start state (``eco/framing/TESTS.rst``). Both pass on the patched RTL and on the ECO netlist in sign-off's gate simulation, and sign-off's mutants on the ECO configuration leave the four partition survivors of release 1.2's top, none in the changed units.
+
+What stays open in 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A clear that wins over a break in the same cycle, for the bit and the count alike, passes the bench: from the ports it looks like a slightly slower crossing. The break-wins rule rests on the RTL and its proof against the patched RTL, not on a port-level test.
+- Release 1.2's registers run still reads index 0x06 as an unused index. It passes because the count is 0 at that point.
+- With the two new runs the top's bench takes about 42 s of Verilator on a quiet machine, over sign-off's aim of 40 s. The saturation run needs at least 131,070 cycles.
+- The rest of release 1.2's open items below stand unchanged.
+
 Release 1.2
 -----------
 

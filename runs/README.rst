@@ -256,10 +256,40 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      -
      - :doc:`r24_release_1_2`
+   * - r25
+     - dms_top_framing
+     - framing ECO, first round on release 1.2's routed top: 556 cells added, 305 swept, routed clean, equivalence proved; sign-off's electrical check failed, 20 register-port inputs wired beside their port buffers
+     - +10.1
+     - 0
+     - +2.9
+     -
+     - 0
+     -
+     - :doc:`r25_framing_eco_round_1`
+   * - r26
+     - dms_top_framing
+     - framing ECO, second round, cones behind the port buffers: whole sign-off run with --record, every check of the ECO top passed, levels failed for want of a partition run in the build
+     - +11.6
+     - 0
+     - +8.4 (FF)
+     -
+     - 0
+     - 3,933.8 (top cells)
+     - :doc:`r26_framing_eco_round_2`
+   * - r27
+     - both
+     - a whole sign-off run of the partition in r26's build (SIGNOFF PASS), then the ECO configuration's power and levels checks with --record: strip power 257.997 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r27_framing_power_record`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, and ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each level's last recorded whole run (r23).
+``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, for ``dms_partition``, ``dms_top`` and the ECO top ``dms_top_framing`` (r26 and r27), and ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each level's last recorded whole run (r23).
 
 The pictures ``dms_partition_placed.png``, ``dms_top_placed.png`` and ``dms_top_routed.png`` are generated: ``make pictures`` draws them from the placed DEFs and the top's final DEF and reduces them for this folder. The pictures in this folder are of the release 1.2 layouts, r23.
 

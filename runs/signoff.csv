@@ -31,3 +31,19 @@ dms_top,setup_slack_ns,0.010255
 dms_top,synth_cells,13066
 dms_top,timed_endpoints,31926
 dms_top,wire_length_um,443674
+dms_top_framing,bench_activity_end_ns,297076
+dms_top_framing,bench_activity_start_ns,185904
+dms_top_framing,bench_batch_cycles,61635
+dms_top_framing,cell_area_um2,3933.82
+dms_top_framing,core_area_um2,173069
+dms_top_framing,die_area_um2,173519
+dms_top_framing,excepted_endpoints,2807
+dms_top_framing,exceptions,19
+dms_top_framing,hold_slack_ns,0.008427
+dms_top_framing,max_delays_ns,0.889
+dms_top_framing,period_ns,0.889
+dms_top_framing,power_mw,257.997
+dms_top_framing,setup_slack_ns,0.011638
+dms_top_framing,synth_cells,13070
+dms_top_framing,timed_endpoints,32000
+dms_top_framing,wire_length_um,449165

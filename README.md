@@ -8,6 +8,19 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 ## Status
 
+Release 1.3 adds a record of framing breaks on the tile stream (`STATUS` bit 3, `FRAMING_BREAKS` at index 0x06, cleared by `ERROR_CLEAR` bit 1) as an ECO on release 1.2's routed top, with the partition untouched. The ECO top's figures are those of its whole sign-off run r26, with the strip's power recorded again in r27, and every check that judges the ECO top passed in r26. The ECO is an all-layer one, since release 1.2 holds no spare cells: it kept the top's ports, pins, outline and M8/M9 straps, so its LEF equals 1.2's, and moved and resized no cell of 1.2, but it placed 558 new cells in free rows, swept 305, routed 2,011 nets again, hung 18 new flip-flops on existing clock leaf nets and linked them into scan chains 8 and 9. [eco/framing/README.rst](eco/framing/README.rst) describes the ECO and [doc/release.rst](doc/release.rst) what it did not keep frozen and why.
+
+| figure | 1.2 (r23, r24) | 1.3 (r26, r27) |
+| --- | --- | --- |
+| setup at SS, partition / top (sign-off) | +27.5 / +10.3 ps | +27.5 / +11.6 ps |
+| hold at FF, partition / top (sign-off) | +10.0 / +9.5 ps | +10.0 / +8.4 ps |
+| flat timing, setup at SS / hold at FF | +12.9 / +9.4 ps | +10.8 / +8.3 ps |
+| static IR drop, top / summed | 0.746% / 0.902% | 0.737% / 0.893% |
+| power, workload bench, TT, top's own / strip | 37.885 / 258.0 mW | 37.925 / 258.0 mW |
+| top cell area | 3,908.5 um2 | 3,933.8 um2 |
+| ECO: cells added / removed / moved, nets rerouted | | 558 / 305 / 0, 2,011 |
+| batch cycles | 61,635 | 61,635 |
+
 Release 1.2 is commit 4b9afa7, which holds the recorded figures of run r23. One plain `make signoff`, with no flags, from a fresh clone of that commit into an empty build folder gave SIGNOFF PASS at both levels, sign-off's record check and both power goals included, and every own check and flat timing passed (run r24, 5,321 s); `make handoff` from the same build wrote the 26 hand-off views and read each one back. It is a power recovery with the function unchanged: every SRAM is clocked through a gate on its own enable, which takes the strip from 438.5 to 258.0 mW on the workload bench. The sign-off configurations hold power goals beside the locked limits, at most 395 mW for the strip and 30 mW for a partition. [doc/release.rst](doc/release.rst) gives what changed since 1.1 and what stays open. The figures below are those of r23, which r24 reproduced.
 
 Release 1.1 is commit 1a83e8e (runs r18 and r19). Release 1.0 (commit d92bcfc, run r15) was signed off in a run with `--record`, in which sign-off's record check does not compare, and its figures were committed only later, together with changes to the layout. A plain `make signoff` of the 1.0 commit therefore ends in SIGNOFF FAIL for the top on the record check: `cell_area_um2` 3,868.3 against the 3,756.4 of r11 that its `runs/signoff.csv` holds (r18 records the check on that layout).
@@ -43,21 +56,21 @@ RTL freeze was declared at commit 1f22a00. The RTL has changed once since, in 3e
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps | partition +27.5 ps, top +10.3 ps (sign-off); flat +12.9 ps | r23 |
-| hold, FF corner | 0 ps | partition +10.0 ps, top +9.5 ps (sign-off); flat +9.4 ps | r23 |
+| core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps | partition +27.5 ps, top +11.6 ps (sign-off); flat +10.8 ps | r23, r26 |
+| hold, FF corner | 0 ps | partition +10.0 ps, top +8.4 ps (sign-off); flat +8.3 ps | r23, r26 |
 | batch of eight tiles | at most 80,000 cycles | 61,635 cycles | bench `+test=workload`, r23 |
 | weight broadcast, bank to every lane weight register | at most 6 cycles, same in all eight | 5 cycles, same in all eight | latency bench, r23 |
 | result chain, farthest tile to the output port register | at most 7 cycles | 5 cycles | latency bench, r23 |
-| SLVT share of cells | at most 25% at each level | partition 8.6%, top 2.7% (routed) | r23 |
+| SLVT share of cells | at most 25% at each level | partition 8.6%, top 2.7% (routed) | r23, r26 |
 | channels between partitions | at most 10 um | 9.936 um | r23 |
 | partition utilization | 53% | 53.9% (cells and SRAMs over the outline, routed) | r23 |
 | outline | about 4:1, die area goals 14,930 and 173,530 um2 | 832.464 x 208.44 um, 3.99:1; 14,928 and 173,519 um2 | r23 |
-| static IR drop | 2% in all, 0.3% in a partition | partition 0.156%, top 0.746%, summed 0.902% (sign-off, own check) | r23 |
+| static IR drop | 2% in all, 0.3% in a partition | partition 0.156%, top 0.737%, summed 0.893% (sign-off, own check) | r23, r26 |
 | cells in a partition | 52,000, and about 20,300 planned (26,000 at first) | 20,468 synthesized | r23 |
-| top cells of its own | 28,000, and about 13,000 planned (14,000 at first) | 13,066 synthesized | r23 |
+| top cells of its own | 28,000, and about 13,000 planned (14,000 at first) | 13,082 synthesized (13,066 in release 1.2) | r26 |
 | cells in the strip | about 175,400 planned (222,000 at first) and 60 SRAMs | 176,810 synthesized and 60 SRAMs | r23 |
-| power at the typical corner | 334 to 434 mW planned; goals of at most 395 mW for the strip and 30 mW for a partition | 258.0 mW on the workload bench, 27.5 mW a partition (estimate) | r23 |
-| flat timing with extracted parasitics | both levels, both modes, SS and FF | passes: setup +12.9 ps (func, SS), hold +9.4 ps (FF) | r23 |
+| power at the typical corner | 334 to 434 mW planned; goals of at most 395 mW for the strip and 30 mW for a partition | 258.0 mW on the workload bench, 27.5 mW a partition (estimate) | r23, r27 |
+| flat timing with extracted parasitics | both levels, both modes, SS and FF | passes: setup +10.8 ps (func, SS), hold +8.3 ps (FF) | r26 |
 
 The plan's cell estimate was high. A partition synthesized to 20,306 standard cells at RTL freeze against 26,000, and the top to 12,982 of its own against 14,000, so the strip held about 175,400 cells against 222,000, with the 60 SRAMs as planned. The planned size is now about 20,300 cells a partition and 175,400 for the strip. With the SRAM clock gates of release 1.2 the counts are 20,468 and 13,066. In a partition the difference lies in the logic and the buffers, and its cells are fewer but larger than the plan's 0.13 um2 each. The top's estimate held about 1,000 spine repeaters that the layout adds after synthesis (1,040 planned trunk repeaters now). "Cell counts" in the specification compares them by kind.
 
@@ -75,12 +88,15 @@ The project needs the installed tools of the chip machine: the synthesis, layout
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command: model self-checks, unit benches, sign-off's lock, design, bench, mutant and coverage checks on both levels, the partition's flow through global and detailed placement, the placed netlist's equivalence with the RTL, the early sign-off runs and the floorplan check |
+| `make check` | the test command: model self-checks, unit benches, sign-off's lock, design, bench, mutant and coverage checks on both levels, sign-off's lock, design and bench checks on the framing ECO's patched copy, the partition's flow through global and detailed placement, the placed netlist's equivalence with the RTL, the early sign-off runs and the floorplan check |
 | `make synth-partition synth-top` | synthesis of both levels |
 | `make place-partition views-partition place-top` | floorplan, power grid, scan, placement and the partition's views for the top |
 | `make final-partition`, `make final-top` | clock tree, routing, hold repair on sign-off's parasitics of the routed layout, fill, GDS, extraction by sign-off's extractor, the final timing and the partition's views for the top |
-| `make signoff` | every level from the sources to GDS, the sign-off command at each level and the project's own checks on the routed layouts, flat timing among them (`make own-checks OWN_STAGE=final`); `SIGNOFF_FLAGS=--record` records the figures |
-| `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest, then `make handoff-check`, which reads each view back |
+| `make signoff` | every level from the sources to GDS and the framing ECO on the routed top, the sign-off command on `dms_partition`, `dms_top` and `dms_top_framing`, the ECO's equivalence proof and bench comparison, and the project's own checks on the routed layouts and on the ECO top, flat timing among them (`make own-checks OWN_STAGE=final`, `make own-checks-framing`); `SIGNOFF_FLAGS=--record` records the figures of all three |
+| `make eco-framing` | the framing ECO of release 1.3: the frozen sources copied and patched into `build/eco/framing/src`, synthesized, and the ECO round, repair, fill, stream-out and final timing on a copy of release 1.2's routed top ([eco/framing/README.rst](eco/framing/README.rst)) |
+| `make eco-framing-equivalence`, `make eco-framing-compare` | the ECO top's final netlist proved equal to the patched RTL; release 1.2's bench on release 1.2's RTL and on the patched RTL with every port transfer traced and compared |
+| `make eco-framing-pictures` | pictures of the area that the ECO changed, before and after |
+| `make handoff` | every hand-off view of both levels into `build/handoff/`, and of the ECO top into `build/handoff_framing/`, with manifests, then `make handoff-check`, which reads each view back and checks that the ECO top's LEF equals release 1.2's |
 | `make bus-plan BUS_PLAN_RUN=NAME` | the bus plan as built, measured on the routed top, into doc/bus_plan_as_built.rst |
 | `make timing-compare COMPARE_RUN=NAME` | the worst setup and hold paths of the flow and of sign-off side by side, into runs/timing_compare.txt |
 | `make power-sources` | writes the top's feed points into its sign-off configuration from the power stage |
