@@ -100,3 +100,25 @@ Equivalence
 Sign-off's ``equiv`` compares the ECO netlist with the patched RTL's synthesized netlist, and its ``rtl`` check compares it with the patched sources. ``make eco-framing-equivalence`` proves the final netlist equal to the patched RTL, with ``scan_en`` at 0.
 
 Whether release 1.3 equals release 1.2 where the new register is never used cannot be put to the equivalence checker as a plain job: ``STATUS`` bit 3 differs after any break, whatever is addressed, and the checker compares outputs in every cycle with no way to mask one bit of a register read. ``make eco-framing-compare`` shows it with a bench instead. It builds release 1.2's bench, unchanged, once on release 1.2's RTL and once on the patched RTL, with ``port_trace.sv`` bound into the top, which prints every output beat and every register access with its core cycle. All nine runs must give the same trace but for ``STATUS`` bit 3 in reads of ``STATUS`` and for accesses of index 0x06. Release 1.2's registers run reads index 0x06 as an unused index. That access now crosses into the core and takes longer, so after it the traces are compared without their cycle numbers.
+
+Rounds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells added / swept
+     - nets routed again
+     - setup / hold (sign-off)
+     - result
+   * - r25
+     - 571 / 305
+     - 2,024
+     - +10.1 / +2.9 ps
+     - electrical failed: 20 register-port inputs wired beside their port buffers
+   * - r26
+     - 558 / 305
+     - 2,011
+     - +11.6 / +8.4 ps
+     - every check of the ECO top passed; strip power 257.997 mW after r27
