@@ -19,7 +19,7 @@ eco-framing-src: $(ECO_FRAMING_CASES)
 $(ECO_FRAMING_CASES): $(ECO_FRAMING_SRC)/applied eco/framing/framing_cases.py
 	python3 eco/framing/framing_cases.py $(ECO_FRAMING_SRC) $(ECO_FRAMING_SRC)/tests/cases
 
-eco-framing: eco-framing-synth
+eco-framing: eco-framing-src eco-framing-synth
 
 # Patched copy of the frozen sources
 eco-framing-src: $(ECO_FRAMING_SRC)/applied
