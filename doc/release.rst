@@ -8,6 +8,8 @@ Release 1.3 is release 1.2 with one function added by an ECO on the routed top: 
 
 Release 1.2's RTL, testbench, constraints and flow scripts are unchanged, and ``make`` still rebuilds its databases. The ECO is a patch to a copy of the sources and a scripted stage on a copy of the released top's routed database (``eco/framing/``, ``make eco-framing``). It has its own sign-off configuration, ``signoff/dms_top_framing.toml``, with the top's locked limits, a ``[frozen]`` table that starts from release 1.2's routed top, and goals for its size. The partition and its views are release 1.2's.
 
+Release 1.3 is not yet named. A plain ``make signoff`` of its candidate, commit 53400f5, from a fresh clone passed both release levels but failed the ECO top's bench and gate simulation, because ``make signoff`` built the ECO without the case folders of the two new bench runs (r28). Commit 8fcfa5b mends that, and in the same build the checks that read the bench then passed. A plain run of that commit at all three levels is the next step.
+
 Its recorded figures are those of the ECO top's whole sign-off run r26, with the power figure recorded again in r27 after a sign-off run of the partition in the same build. Every check that judges the ECO top passed in r26. The power figure of the strip on the workload bench is 257.997 mW, 0.04 mW over release 1.2's.
 
 What the ECO did not keep frozen

@@ -286,6 +286,16 @@ One row for each run that decided something, newest last. Timing is at the slow 
      -
      -
      - :doc:`r27_framing_power_record`
+   * - r28
+     - all three
+     - plain make signoff of the 1.3 candidate 53400f5 from a clean clone: SIGNOFF PASS for dms_partition and dms_top with the record check; dms_top_framing failed bench and gatesim on missing case folders (fixed in 8fcfa5b), then passed them in the same build
+     - +11.6 (ECO top)
+     - 0
+     - +8.4 (ECO top)
+     -
+     - 0
+     -
+     - :doc:`r28_release_1_3_candidate`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 

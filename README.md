@@ -8,7 +8,7 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 ## Status
 
-Release 1.3 adds a record of framing breaks on the tile stream (`STATUS` bit 3, `FRAMING_BREAKS` at index 0x06, cleared by `ERROR_CLEAR` bit 1) as an ECO on release 1.2's routed top, with the partition untouched. The ECO top's figures are those of its whole sign-off run r26, with the strip's power recorded again in r27, and every check that judges the ECO top passed in r26. The ECO is an all-layer one, since release 1.2 holds no spare cells: it kept the top's ports, pins, outline and M8/M9 straps, so its LEF equals 1.2's, and moved and resized no cell of 1.2, but it placed 558 new cells in free rows, swept 305, routed 2,011 nets again, hung 18 new flip-flops on existing clock leaf nets and linked them into scan chains 8 and 9. [eco/framing/README.rst](eco/framing/README.rst) describes the ECO and [doc/release.rst](doc/release.rst) what it did not keep frozen and why.
+Release 1.3 adds a record of framing breaks on the tile stream (`STATUS` bit 3, `FRAMING_BREAKS` at index 0x06, cleared by `ERROR_CLEAR` bit 1) as an ECO on release 1.2's routed top, with the partition untouched. The ECO top's figures are those of its whole sign-off run r26, with the strip's power recorded again in r27, and every check that judges the ECO top passed in r26. The ECO is an all-layer one, since release 1.2 holds no spare cells: it kept the top's ports, pins, outline and M8/M9 straps, so its LEF equals 1.2's, and moved and resized no cell of 1.2, but it placed 558 new cells in free rows, swept 305, routed 2,011 nets again, hung 18 new flip-flops on existing clock leaf nets and linked them into scan chains 8 and 9. Release 1.3 is not yet named: a plain `make signoff` of its candidate passed both release levels and failed the ECO top's bench for want of the new runs' case folders (r28), which 8fcfa5b mends; a plain run of the mended commit at all three levels is the next step. [eco/framing/README.rst](eco/framing/README.rst) describes the ECO and [doc/release.rst](doc/release.rst) what it did not keep frozen and why.
 
 | figure | 1.2 (r23, r24) | 1.3 (r26, r27) |
 | --- | --- | --- |
