@@ -8,9 +8,21 @@ Release 1.3 is release 1.2 with one function added by an ECO on the routed top: 
 
 Release 1.2's RTL, testbench, constraints and flow scripts are unchanged, and ``make`` still rebuilds its databases. The ECO is a patch to a copy of the sources and a scripted stage on a copy of the released top's routed database (``eco/framing/``, ``make eco-framing``). It has its own sign-off configuration, ``signoff/dms_top_framing.toml``, with the top's locked limits, a ``[frozen]`` table that starts from release 1.2's routed top, and goals for its size. The partition and its views are release 1.2's.
 
-Release 1.3 is not yet named. A plain ``make signoff`` of its candidate, commit 53400f5, from a fresh clone passed both release levels but failed the ECO top's bench and gate simulation, because ``make signoff`` built the ECO without the case folders of the two new bench runs (r28). Commit 8fcfa5b mends that, and in the same build the checks that read the bench then passed. A plain run of that commit at all three levels is the next step.
+Release 1.3 is commit 9389de5. It holds the recorded figures of r23 for the partition and release 1.2's top, and those of r26 and r27 for the ECO top. One plain ``make signoff`` of that commit, with no flags, from a fresh clone into an empty build folder ran for 10,718 s and exited 0 (run r29). It rebuilt both levels and the ECO, and the three final DEFs equal those of r28's build byte for byte. Sign-off gave SIGNOFF PASS at all three levels, each with its record check comparing and its goals met, and every own check passed. ``make handoff`` then wrote the views of both tops from the same build and read each one back:
 
-Its recorded figures are those of the ECO top's whole sign-off run r26, with the power figure recorded again in r27 after a sign-off run of the partition in the same build. Every check that judges the ECO top passed in r26. The power figure of the strip on the workload bench is 257.997 mW, 0.04 mW over release 1.2's.
+.. code-block:: text
+
+   SIGNOFF PASS dms_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dms_top_framing: 31 passed; not applicable: antenna, rebuilt, faults
+   12 passed, 0 failed
+   10 passed, 0 failed
+   PASS handoff_framing_lef: build/handoff_framing/dms_top.lef equals build/handoff/dms_top.lef (6122 lines)
+   13 passed, 0 failed
+
+An earlier plain run of the candidate 53400f5 (r28) had failed the ECO top's bench and gate simulation. ``make signoff`` had built the ECO without the case folders of the two new bench runs, and 8fcfa5b mends that.
+
+The ECO top's timing, size and power figures are those of its whole sign-off run r26, with the power figure recorded again in r27 after a sign-off run of the partition in the same build. The power figure of the strip on the workload bench is 257.997 mW, 0.04 mW over release 1.2's. The static IR drop is that of r29's whole run: 0.749% at the ECO top against 0.746% at release 1.2's top in the same build. r26's 0.737% came from the ``ir`` check run alone, so it does not compare with release 1.2's figure from a whole run.
 
 What the ECO did not keep frozen
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -27,7 +39,7 @@ The ECO kept the top's ports, pin shapes, pin order and outline, so its LEF equa
 
    * - figure
      - 1.2 (r23, r24)
-     - 1.3 (r26, r27)
+     - 1.3 (r26, r27, r29)
    * - setup, func, SS (sign-off), partition / top
      - +27.5 / +10.3 ps
      - +27.5 / +11.6 ps
@@ -39,7 +51,7 @@ The ECO kept the top's ports, pin shapes, pin order and outline, so its LEF equa
      - +10.8 / +8.3 ps
    * - static IR drop, partition / top / summed
      - 0.156% / 0.746% / 0.902%
-     - 0.156% / 0.737% / 0.893%
+     - 0.156% / 0.749% / 0.905% (r29)
    * - power, workload, TT, top's own / strip
      - 37.885 / 257.957 mW
      - 37.925 / 257.997 mW

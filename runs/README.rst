@@ -296,10 +296,20 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      -
      - :doc:`r28_release_1_3_candidate`
+   * - r29
+     - all three
+     - release 1.3: plain make signoff of 9389de5 from a clean clone, 10,718 s, exit 0: SIGNOFF PASS for dms_partition, dms_top and dms_top_framing with the record check, own checks 12 of 12 and 10 of 10; make handoff 13 of 13
+     - +11.6 (ECO top)
+     - 0
+     - +8.4 (ECO top)
+     -
+     - 0
+     - 3,933.8 (top cells)
+     - :doc:`r29_release_1_3`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, for ``dms_partition``, ``dms_top`` and the ECO top ``dms_top_framing`` (r26 and r27), and ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each level's last recorded whole run (r23).
+``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, for ``dms_partition``, ``dms_top`` and the ECO top ``dms_top_framing`` (r26 and r27), ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each release level's last recorded whole run (r23), and ``dms_top_framing_signoff.txt`` those of the ECO top's run in release 1.3's plain ``make signoff`` (r29).
 
 The pictures ``dms_partition_placed.png``, ``dms_top_placed.png`` and ``dms_top_routed.png`` are generated: ``make pictures`` draws them from the placed DEFs and the top's final DEF and reduces them for this folder. The pictures in this folder are of the release 1.2 layouts, r23.
 

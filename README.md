@@ -8,14 +8,14 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 ## Status
 
-Release 1.3 adds a record of framing breaks on the tile stream (`STATUS` bit 3, `FRAMING_BREAKS` at index 0x06, cleared by `ERROR_CLEAR` bit 1) as an ECO on release 1.2's routed top, with the partition untouched. The ECO top's figures are those of its whole sign-off run r26, with the strip's power recorded again in r27, and every check that judges the ECO top passed in r26. The ECO is an all-layer one, since release 1.2 holds no spare cells: it kept the top's ports, pins, outline and M8/M9 straps, so its LEF equals 1.2's, and moved and resized no cell of 1.2, but it placed 558 new cells in free rows, swept 305, routed 2,011 nets again, hung 18 new flip-flops on existing clock leaf nets and linked them into scan chains 8 and 9. Release 1.3 is not yet named: a plain `make signoff` of its candidate passed both release levels and failed the ECO top's bench for want of the new runs' case folders (r28), which 8fcfa5b mends; a plain run of the mended commit at all three levels is the next step. [eco/framing/README.rst](eco/framing/README.rst) describes the ECO and [doc/release.rst](doc/release.rst) what it did not keep frozen and why.
+Release 1.3 adds a record of framing breaks on the tile stream (`STATUS` bit 3, `FRAMING_BREAKS` at index 0x06, cleared by `ERROR_CLEAR` bit 1) as an ECO on release 1.2's routed top, with the partition untouched. Release 1.3 is commit 9389de5. One plain `make signoff` of it, with no flags, from a fresh clone into an empty build folder gave SIGNOFF PASS for `dms_partition`, `dms_top` and the ECO top `dms_top_framing`, each with sign-off's record check comparing and its goals met, and every own check passed (run r29, 10,718 s). `make handoff` from the same build wrote and read back the views of both tops, and the ECO top's LEF equals 1.2's. The ECO top's recorded figures are those of its whole sign-off run r26, with the strip's power recorded again in r27; its IR drop is that of r29's whole run. The ECO is an all-layer one, since release 1.2 holds no spare cells: it kept the top's ports, pins, outline and M8/M9 straps, so its LEF equals 1.2's, and moved and resized no cell of 1.2, but it placed 558 new cells in free rows, swept 305, routed 2,011 nets again, hung 18 new flip-flops on existing clock leaf nets and linked them into scan chains 8 and 9. [eco/framing/README.rst](eco/framing/README.rst) describes the ECO and [doc/release.rst](doc/release.rst) what it did not keep frozen and why.
 
-| figure | 1.2 (r23, r24) | 1.3 (r26, r27) |
+| figure | 1.2 (r23, r24) | 1.3 (r26, r27, r29) |
 | --- | --- | --- |
 | setup at SS, partition / top (sign-off) | +27.5 / +10.3 ps | +27.5 / +11.6 ps |
 | hold at FF, partition / top (sign-off) | +10.0 / +9.5 ps | +10.0 / +8.4 ps |
 | flat timing, setup at SS / hold at FF | +12.9 / +9.4 ps | +10.8 / +8.3 ps |
-| static IR drop, top / summed | 0.746% / 0.902% | 0.737% / 0.893% |
+| static IR drop, top / summed | 0.746% / 0.902% | 0.749% / 0.905% |
 | power, workload bench, TT, top's own / strip | 37.885 / 258.0 mW | 37.925 / 258.0 mW |
 | top cell area | 3,908.5 um2 | 3,933.8 um2 |
 | ECO: cells added / removed / moved, nets rerouted | | 558 / 305 / 0, 2,011 |
@@ -65,7 +65,7 @@ RTL freeze was declared at commit 1f22a00. The RTL has changed once since, in 3e
 | channels between partitions | at most 10 um | 9.936 um | r23 |
 | partition utilization | 53% | 53.9% (cells and SRAMs over the outline, routed) | r23 |
 | outline | about 4:1, die area goals 14,930 and 173,530 um2 | 832.464 x 208.44 um, 3.99:1; 14,928 and 173,519 um2 | r23 |
-| static IR drop | 2% in all, 0.3% in a partition | partition 0.156%, top 0.737%, summed 0.893% (sign-off, own check) | r23, r26 |
+| static IR drop | 2% in all, 0.3% in a partition | partition 0.156%, top 0.749%, summed 0.905% (sign-off, own check) | r23, r29 |
 | cells in a partition | 52,000, and about 20,300 planned (26,000 at first) | 20,468 synthesized | r23 |
 | top cells of its own | 28,000, and about 13,000 planned (14,000 at first) | 13,082 synthesized (13,066 in release 1.2) | r26 |
 | cells in the strip | about 175,400 planned (222,000 at first) and 60 SRAMs | 176,810 synthesized and 60 SRAMs | r23 |
