@@ -219,6 +219,8 @@ module dms_tb;
       "reg_reset": test_reg_reset();
       "min_resets": test_min_resets();
       "overflow": test_overflow();
+      "framing_count": test_framing_count();
+      "framing_saturation": test_framing_saturation();
       "case": test_case();
       default: bench_fail({"unknown test '", test_name, "'"});
     endcase
@@ -927,5 +929,8 @@ module dms_tb;
     stream_case(0);
     finish_frames("short run after the minimum resets");
   endtask
+
+  // Runs of the framing-break count
+  `include "dms_tb_framing.svh"
 
 endmodule
