@@ -329,7 +329,39 @@ def check_framing(state):
         return False, f"tile log {engine.tile_log} against {stream.expected}"
     if ends != sum(final for _, final in stream.expected):
         return False, f"{ends} beats with rgb_last"
-    return True, f"{len(stream.expected)} tiles out of {stream.frames()} frames, {ends} with rgb_last"
+    if engine.framing_breaks != 6 or not engine.framing:
+        return False, f"{engine.framing_breaks} framing breaks, expected 6"
+    return True, (f"{len(stream.expected)} tiles out of {stream.frames()} frames, {ends} with rgb_last, "
+                  f"{engine.framing_breaks} framing breaks")
+
+
+def check_framing_breaks(state):
+    engine = model.Engine(None)
+
+    # One-beat frames: raw_first with raw_last, one break each
+    for _ in range(model.FRAMING_BREAKS_LIMIT + 3):
+        engine.feed(True, True, 0)
+    if engine.framing_breaks != model.FRAMING_BREAKS_LIMIT or not engine.framing:
+        return False, f"count at {engine.framing_breaks} after {model.FRAMING_BREAKS_LIMIT + 3} breaks"
+
+    # ERROR_CLEAR bit 0 leaves the count, bit 1 clears it
+    engine.error_clear(1)
+    if engine.framing_breaks != model.FRAMING_BREAKS_LIMIT:
+        return False, "ERROR_CLEAR bit 0 changed the count"
+    engine.error_clear(2)
+    if engine.framing_breaks or engine.framing:
+        return False, "ERROR_CLEAR bit 1 left the count"
+
+    # Hunt drops, then raw_first on consecutive beats and a stray raw_last
+    for first, last in ((False, True), (False, False), (True, False), (True, False), (True, False),
+                        (False, True), (False, True)):
+        engine.feed(first, last, 0)
+    if engine.framing_breaks != 3:
+        return False, f"{engine.framing_breaks} breaks in the short stream, expected 3"
+    engine.reset()
+    if engine.framing_breaks or engine.framing:
+        return False, "a core reset left the count"
+    return True, f"saturates at {model.FRAMING_BREAKS_LIMIT:#x}, clears and resets"
 
 
 def check_cases(state):
@@ -357,6 +389,7 @@ CHECKS = (
     ("accumulator range", check_range),
     ("directed overflow", check_overflow),
     ("framing", check_framing),
+    ("framing breaks", check_framing_breaks),
     ("case files", check_cases),
 )
 

@@ -34,6 +34,7 @@ END_GAP = PACKAGE["END_GAP"]
 BANK_WORDS = PACKAGE["BANK_WORDS"]
 MAX_LAYERS = PACKAGE["MAX_LAYERS"]
 DESCRIPTOR_BASE = 1008
+FRAMING_BREAKS_LIMIT = 0xFFFF
 BUFFER_WORDS = 256
 BEAT_MASK = (1 << 128) - 1
 
@@ -512,15 +513,33 @@ class Engine:
         self.tile_start = 0
         self.complete = []
         self.buffer = 0
+        self.clear_framing()
+
+    # Framing status (STATUS bit 3) and FRAMING_BREAKS, which ERROR_CLEAR bit 1 clears
+    def clear_framing(self):
+        self.framing = False
+        self.framing_breaks = 0
+
+    def framing_break(self):
+        self.framing = True
+        self.framing_breaks = min(self.framing_breaks + 1, FRAMING_BREAKS_LIMIT)
+
+    def error_clear(self, value):
+        if value & 2:
+            self.clear_framing()
 
     def feed(self, first, last, data):
         index = self.transferred
         self.transferred += 1
 
-        # Frame start, or a misplaced one that cuts the open frame
+        # Frame start, or a misplaced one that cuts the open frame. A beat
+        # that also carries a misplaced raw_last is one break, not two.
+        broken = False
         if first:
             if not self.hunting:
                 self.cut()
+                self.framing_break()
+                broken = True
             self.hunting = False
         if self.hunting:
             return
@@ -531,6 +550,8 @@ class Engine:
         if last and self.beat != TILE_BEATS - 1:
             self.cut()
             self.hunting = True
+            if not broken:
+                self.framing_break()
             return
 
         self.beat += 1
@@ -728,6 +749,7 @@ def main(arguments=None):
         engine, produced, expected = run_case(options.folder, options.accumulator_bits)
         differing = sum(a != b for a, b in zip(produced, expected)) + abs(len(produced) - len(expected))
         print(f"{len(produced)} beats produced, {len(expected)} expected, {differing} differ")
+        print(f"{engine.framing_breaks} framing breaks, framing bit {int(engine.framing)}")
         return 0 if differing == 0 else 1
 
     import checks

@@ -84,6 +84,7 @@ package dms_pkg;
   localparam logic [7:0] REG_ERROR_CLEAR = 8'h03;
   localparam logic [7:0] REG_BANK_WRITE = 8'h04;
   localparam logic [7:0] REG_BANK_READ = 8'h05;
+  localparam logic [7:0] REG_FRAMING_BREAKS = 8'h06;
   localparam logic [7:0] REG_BANK_DATA = 8'h08;
   localparam logic [31:0] IDENT_VALUE = 32'h444D_5301;
 

@@ -22,6 +22,7 @@ module dms_core_registers
   output logic         run,
   input  logic         busy,
   input  logic [15:0]  batch_count,
+  input  logic         framing_break,
 
   // Bank access through the sequencer
   output logic         host_bank_enable,
@@ -43,6 +44,9 @@ module dms_core_registers
   logic [2:0]  settle_count;
   logic        settled;
   logic        error;
+  logic        framing;
+  logic [15:0] framing_count;
+  logic        framing_clear;
   logic        hold_write;
   logic [2:0]  hold_index;
   logic [9:0]  hold_data;
@@ -77,12 +81,13 @@ module dms_core_registers
   // Decode of the held access
   assign bank_operation = hold_write && (hold_index == REG_BANK_WRITE[2:0] || hold_index == REG_BANK_READ[2:0]);
   assign bank_read = hold_index == REG_BANK_READ[2:0];
-  assign status = {batch_count, 13'd0, run, error, busy};
+  assign status = {batch_count, 12'd0, framing, run, error, busy};
 
   always_comb begin
     case (hold_index)
       REG_CONTROL[2:0]: read_value = {31'd0, run};
       REG_STATUS[2:0]: read_value = status;
+      REG_FRAMING_BREAKS[2:0]: read_value = {16'd0, framing_count};
       default: read_value = 32'd0;
     endcase
   end
@@ -146,6 +151,25 @@ module dms_core_registers
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Framing status and break count. A break in the cycle of a clear wins,
+  // so the bit ends set and the count at 1.
+  assign framing_clear = state == EXECUTE && hold_write && hold_index == REG_ERROR_CLEAR[2:0] && hold_data[1];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      framing <= 1'b0;
+      framing_count <= 16'd0;
+    end else if (framing_clear) begin
+      framing <= framing_break;
+      framing_count <= {15'd0, framing_break};
+    end else if (framing_break) begin
+      framing <= 1'b1;
+      if (framing_count != 16'hFFFF) begin
+        framing_count <= framing_count + 16'd1;
+      end
     end
   end
 

@@ -38,7 +38,10 @@ module dms_dispatcher
 
   // Input buffer released by the sequencer
   input  logic        buffer_free,
-  input  logic        buffer_free_index
+  input  logic        buffer_free_index,
+
+  // One pulse for each break of the framing
+  output logic        framing_break
 );
 
   logic        head_valid;
@@ -66,6 +69,7 @@ module dms_dispatcher
   logic        close_batch;
   logic [3:0]  close_count;
   logic        close_frame_end;
+  logic        break_seen;
 
   // Port buffer
   dms_skid_buffer #(
@@ -166,6 +170,19 @@ module dms_dispatcher
           buffer_in_use[buffer] <= 1'b0;
         end
       end
+    end
+  end
+
+  // Framing breaks. A beat with both raw_first and raw_last that breaks an
+  // open frame is seen twice, first as break_first and then, still at the
+  // head, as break_last. It is counted only at break_last, so it is one break.
+  assign break_seen = (break_first & !head_last) | break_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      framing_break <= 1'b0;
+    end else begin
+      framing_break <= break_seen;
     end
   end
 

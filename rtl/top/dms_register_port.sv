@@ -54,7 +54,7 @@ module dms_register_port
   );
 
   // Decode
-  assign core_access = reg_addr >= REG_CONTROL && reg_addr <= REG_BANK_READ;
+  assign core_access = reg_addr >= REG_CONTROL && reg_addr <= REG_FRAMING_BREAKS;
   assign staging_access = reg_addr[7:3] == REG_BANK_DATA[7:3];
   assign start_crossing = state == IDLE && reg_req && core_access && !acknowledge;
   assign local_access = state == IDLE && reg_req && !core_access;

@@ -74,6 +74,7 @@ module dms_top
   logic         results_frame_end;
   logic         busy;
   logic [15:0]  batch_count;
+  logic         framing_break;
   logic         host_bank_enable;
   logic         host_bank_write;
   logic [9:0]   host_bank_address;
@@ -199,6 +200,7 @@ module dms_top
     .run(run),
     .busy(busy),
     .batch_count(batch_count),
+    .framing_break(framing_break),
     .host_bank_enable(host_bank_enable),
     .host_bank_write(host_bank_write),
     .host_bank_address(host_bank_address),
@@ -228,7 +230,8 @@ module dms_top
     .batch_frame_end(batch_frame_end),
     .batch_take(batch_take),
     .buffer_free(buffer_free),
-    .buffer_free_index(buffer_free_index)
+    .buffer_free_index(buffer_free_index),
+    .framing_break(framing_break)
   );
 
   assign raw_ready = dispatcher_ready & core_reset_n;
