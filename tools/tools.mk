@@ -65,6 +65,9 @@ endef
 two_state_bench = $(POPPY) verilate --binary --timing --top-module $(2) --timescale 1ns/1ps -Wno-fatal -j 4 \
   --Mdir $(1) -f $(3) > $(1).log 2>&1 || { tail -n 30 $(1).log; exit 1; }
 
+# The simulator's two-state build command alone, for the project's scripts that give their own options
+SIMULATOR_BUILD := $(POPPY) verilate
+
 # Four-state simulation of a file list, from X and without timing checks
 # $(call four_state_simulation,FILE_LIST,TOP,INCLUDE_DIR,THREADS)
 four_state_simulation = $(POPPY) sim -f $(1) --top $(2) $(if $(3),+incdir+$(3)) -nospecify --threads $(4) --build-threads $(4)
