@@ -134,6 +134,7 @@ unit:
 	$(MAKE) -C tests/unit/sram all BUILD=$(CURDIR)/$(BUILD)/unit/sram
 	$(MAKE) -C tests/unit/partition all BUILD=$(CURDIR)/$(BUILD)/unit/partition
 	BUILD_DIR=$(BUILD)/unit/top tests/unit/top/run.sh
+	BUILD_DIR=$(BUILD)/unit/core_registers SIMULATOR_BUILD="$(SIMULATOR_BUILD)" tests/unit/top/core_registers.sh
 
 # The partition's flow through global and detailed placement
 flow-partition: $(BUILD)/dms_partition/place/dms_partition.odb
