@@ -10,7 +10,6 @@ r28: plain make signoff of the 1.3 candidate, failed on the ECO's bench cases
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS dms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    frozen_except: 305 swept cells, as listed
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
    registers: compare_traces: 2383 lines, equal but for 0 STATUS reads in bit 3 and 1 accesses of index 0x06; 2140 lines compared without their cycle
    framing: compare_traces: 4682 lines, equal but for 4 STATUS reads in bit 3 and 0 accesses of index 0x06; 0 lines compared without their cycle
    PASS power sources: 840 feed points in build/dms_top/power/bumps.txt, the same in signoff/dms_top_framing.toml
@@ -18,6 +17,8 @@ r28: plain make signoff of the 1.3 candidate, failed on the ECO's bench cases
            fail run/test=framing_count,...: BENCH FAIL at 98.713 ns: build/eco/framing/src/tests/cases/framing_resets/raw.hex is missing or has no end line
            fail run/test=framing_saturation,...: BENCH FAIL at 31.560 ns: build/eco/framing/src/tests/cases/framing_saturation/raw.hex is missing or has no end line
    FAIL  gatesim      18 of 22 items passed, 1233 s
+
+In both runs the equivalence proof of the ECO's final netlist against the patched RTL (``make eco-framing-equivalence``) found them equivalent and exited 0. The checker's own verdict line is kept with the tool notes (``tools/logs/r28_r29_equivalence.txt``).
 
 The ECO top built in the clean clone has a final DEF equal byte for byte to r26's, and so does the release 1.2 top. The equivalence proof and the comparison of all nine runs of release 1.2's bench passed. Until the run was stopped, every other check of ``dms_top_framing`` passed: lock, size, structure, equiv, crossings, design, frozen, rtl, grid, lvs, placement, macros, parasitics, electrical, slack, corners, power, constrained, clocks, exceptions, sdc, ir and routing. Mutants and DRC had not finished. The release's own checks then passed in the same build (``make own-checks OWN_STAGE=final``, 12 of 12).
 

@@ -15,7 +15,6 @@ It rebuilt both release levels and the ECO. The partition's and the release top'
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS dms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    frozen_except: 305 swept cells, as listed
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
    registers: compare_traces: 2383 lines, equal but for 0 STATUS reads in bit 3 and 1 accesses of index 0x06; 2140 lines compared without their cycle
    framing: compare_traces: 4682 lines, equal but for 4 STATUS reads in bit 3 and 0 accesses of index 0x06; 0 lines compared without their cycle
    PASS power sources: 840 feed points in build/dms_top/power/bumps.txt, the same in signoff/dms_top_framing.toml
@@ -30,6 +29,8 @@ It rebuilt both release levels and the ECO. The partition's and the release top'
    SIGNOFF PASS dms_top_framing: 31 passed; not applicable: antenna, rebuilt, faults
    12 passed, 0 failed
    10 passed, 0 failed
+
+In both runs the equivalence proof of the ECO's final netlist against the patched RTL (``make eco-framing-equivalence``) found them equivalent and exited 0. The checker's own verdict line is kept with the tool notes (``tools/logs/r28_r29_equivalence.txt``).
 
 The other seven runs of release 1.2's bench (workload, backpressure, partial, core_reset, reg_reset, min_resets, overflow) gave equal traces on both RTLs with nothing excepted. ``dms_top_framing_signoff.txt`` in this folder holds every verdict line of the ECO top's run.
 
