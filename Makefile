@@ -69,10 +69,9 @@ include flow/handoff.mk
 include scripts/activity.mk
 include scripts/bus_plan.mk
 include scripts/timing_compare.mk
-include eco/framing/eco.mk
 
 .PHONY: all synth-partition synth-top equivalence-partition equivalence-placed early early-partition early-top \
-        signoff-design signoff-design-framing check
+        signoff-design check
 
 # Synthesis
 synth-partition: $(PARTITION_NETLIST)
@@ -121,10 +120,6 @@ signoff-design:
 	signoff run signoff/dms_partition.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/dms_partition.design
 	signoff run signoff/dms_top.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/dms_top.design
 
-# The patched sources and testbench of the framing ECO against its sign-off configuration
-signoff-design-framing: eco-framing-src
-	signoff run signoff/dms_top_framing.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/dms_top_framing.design
-
 # Reference model self-checks and the unit benches of both levels
 model-check:
 	python3 model/dms_model.py check
@@ -139,9 +134,9 @@ unit:
 # The partition's flow through global and detailed placement
 flow-partition: $(BUILD)/dms_partition/place/dms_partition.odb
 
-# Every level from the sources to GDS, then the sign-off command at each level, the top after
-# the framing ECO as a third, and the project's own checks. It runs outside CI, and its failures
-# are the next work. SIGNOFF_FLAGS=--record writes the figures of all three runs to runs/signoff.csv.
+# Every level from the sources to GDS, then the sign-off command at each level and the project's
+# own checks. It runs outside CI, and its failures are the next work. SIGNOFF_FLAGS=--record
+# writes the figures of both runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: final-partition
@@ -149,20 +144,11 @@ signoff: final-partition
 	$(MAKE) final-top
 	python3 scripts/power_sources.py --check $(BUILD)/dms_top/power/bumps.txt signoff/dms_top.toml
 	signoff run signoff/dms_top.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) eco-framing
-	$(MAKE) eco-framing-except-check eco-framing-equivalence eco-framing-compare
-	python3 scripts/power_sources.py --check $(BUILD)/dms_top/power/bumps.txt signoff/dms_top_framing.toml
-	signoff run signoff/dms_top_framing.toml -j 4 $(SIGNOFF_FLAGS)
-	@# A miss in the release's own checks must not hide the ECO's, so both sets run before the verdict
-	@status=0; \
-	$(MAKE) own-checks OWN_STAGE=final || status=1; \
-	$(MAKE) own-checks-framing || status=1; \
-	exit $$status
+	$(MAKE) own-checks OWN_STAGE=final
 
 # The top's feed points in its sign-off configuration, from the power stage
 power-sources: $(BUILD)/dms_top/power/dms_top.odb
 	python3 scripts/power_sources.py $(BUILD)/dms_top/power/bumps.txt signoff/dms_top.toml
-	python3 scripts/power_sources.py $(BUILD)/dms_top/power/bumps.txt signoff/dms_top_framing.toml
 
 # Small copies of the layout pictures for runs/
 pictures: images $(BUILD)/dms_top/dms_top_routed.png
@@ -173,7 +159,8 @@ pictures: images $(BUILD)/dms_top/dms_top_routed.png
 .PHONY: model-check unit flow-partition pictures handoff signoff power-sources
 
 # What CI runs on every landing. Each step prints its own verdict, and the last line counts them.
-CHECK_STEPS := model-check unit signoff-design signoff-design-framing flow-partition equivalence-placed early check-floorplan-dms_partition
+CHECK_STEPS := model-check unit signoff-design flow-partition equivalence-placed early check-floorplan-dms_partition \
+  check-floorplan-dms_top
 
 check:
 	@passed=0; failed=0; \

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Compare the port traces of release 1.2's RTL and the patched RTL on the same bench run. They
-must be equal line by line, except the value of STATUS bit 3 in STATUS reads and the read data
-of index 0x06, which the patch adds. An access to index 0x06 now crosses into the core, so it
-takes longer than release 1.2's local access; after the first one the cycle numbers may differ,
-and the lines are compared without them. Both runs must end with BENCH PASS."""
+"""Compare the port traces of a released design and a changed one on the same bench run. They
+must be equal line by line, except where the options allow: register reads whose data may differ
+in some bits (--read-bits INDEX:MASK), and indexes that the change adds (--new-index), whose
+accesses may differ in data and in time. After the first access of a new index the cycle numbers
+may differ, and the lines are compared without them. Both runs must end with BENCH PASS."""
 
 import argparse
 import re
@@ -11,8 +11,6 @@ import sys
 
 REGISTER = re.compile(r'^TRACE reg cycle (\d+) write ([01]) addr ([0-9a-f]{2}) wdata ([0-9a-f]{8}) rdata ([0-9a-f]{8})$')
 CYCLE = re.compile(r' cycle \d+ ')
-STATUS = 0x02
-FRAMING_BREAKS = 0x06
 
 
 def trace(path):
@@ -26,45 +24,50 @@ def trace(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('released')
-    parser.add_argument('patched')
+    parser.add_argument('changed')
+    parser.add_argument('--read-bits', action='append', default=[], metavar='INDEX:MASK',
+                        help='a register index whose read data may differ in the masked bits (hex)')
+    parser.add_argument('--new-index', action='append', default=[], metavar='INDEX',
+                        help='a register index that the change adds (hex)')
     args = parser.parse_args()
+    read_bits = {int(index, 16): int(mask, 16) for index, mask in (entry.split(':') for entry in args.read_bits)}
+    new_indexes = {int(index, 16) for index in args.new_index}
 
     released = trace(args.released)
-    patched = trace(args.patched)
+    changed = trace(args.changed)
     if not released:
         raise SystemExit(f'compare_traces: {args.released} holds no trace line')
-    if len(released) != len(patched):
-        raise SystemExit(f'compare_traces: {len(released)} trace lines against {len(patched)}')
+    if len(released) != len(changed):
+        raise SystemExit(f'compare_traces: {len(released)} trace lines against {len(changed)}')
 
-    status_bit = 0
-    framing_reads = 0
+    masked_reads = 0
+    new_accesses = 0
     untimed = 0
     shifted = False
-    for number, (old, new) in enumerate(zip(released, patched), 1):
+    for number, (old, new) in enumerate(zip(released, changed), 1):
         if shifted:
             untimed += 1
             old = CYCLE.sub(' cycle - ', old)
             new = CYCLE.sub(' cycle - ', new)
         old_access = REGISTER.match(old.replace(' cycle - ', ' cycle 0 '))
         new_access = REGISTER.match(new.replace(' cycle - ', ' cycle 0 '))
-        if old_access and int(old_access.group(3), 16) == FRAMING_BREAKS:
+        if old_access and int(old_access.group(3), 16) in new_indexes:
             shifted = True
         if old == new:
             continue
         if old_access and new_access and old_access.groups()[1:4] == new_access.groups()[1:4]:
             address = int(old_access.group(3), 16)
             write = old_access.group(2) == '1'
-            old_data = int(old_access.group(5), 16)
-            new_data = int(new_access.group(5), 16)
-            if not write and address == STATUS and old_data ^ new_data == 1 << 3:
-                status_bit += 1
+            difference = int(old_access.group(5), 16) ^ int(new_access.group(5), 16)
+            if not write and address in read_bits and difference & ~read_bits[address] == 0:
+                masked_reads += 1
                 continue
-            if address == FRAMING_BREAKS:
-                framing_reads += 1
+            if address in new_indexes:
+                new_accesses += 1
                 continue
         raise SystemExit(f'compare_traces: line {number} differs:\n  {old}\n  {new}')
-    print(f'compare_traces: {len(released)} lines, equal but for {status_bit} STATUS reads in bit 3 '
-          f'and {framing_reads} accesses of index 0x06; {untimed} lines compared without their cycle')
+    print(f'compare_traces: {len(released)} lines, equal but for {masked_reads} reads in allowed bits '
+          f'and {new_accesses} accesses of new indexes; {untimed} lines compared without their cycle')
 
 
 if __name__ == '__main__':

@@ -241,7 +241,7 @@ def main():
     parser.add_argument('--liberty', action='append', default=[], help="Liberty of the kit's cells")
     parser.add_argument('--patterns', type=int, default=4096, help='random patterns for the comparison')
     parser.add_argument('--top', default='dms_top')
-    parser.add_argument('--prefix', default='eco_framing', help='name prefix of new cells and nets')
+    parser.add_argument('--prefix', default='eco', help='name prefix of new cells and nets')
     parser.add_argument('-o', '--output', required=True, help='Tcl data for the layout stage')
     parser.add_argument('--summary', required=True, help='counts and the changed points')
     args = parser.parse_args()
@@ -313,7 +313,7 @@ def main():
         return tag
 
     cell_names = {}
-    lines = ['# Written by eco/framing/cone_patch.py: the cones of the framing ECO, to copy into the routed top']
+    lines = ['# Written by eco/cone_patch.py: the cones of an ECO, to copy into the routed top']
     lines.append('set eco_cells {')
     for index, name in enumerate(sorted(cells)):
         cell_names[name] = f'{args.prefix}_cell_{index}'

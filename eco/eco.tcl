@@ -1,4 +1,4 @@
-# Framing ECO on release 1.2's routed top: copy the changed cones in, sweep the dead gates,
+# ECO on a released top's routed database: copy the changed cones in, sweep the dead gates,
 # place the new cells in free rows with every start cell locked, and route the touched nets.
 source [file join $::env(FLOW_ROOT) flow lib common.tcl]
 source [design_file eco.tcl]
@@ -6,7 +6,7 @@ source [design_file eco.tcl]
 set ::clock_tree_built 1
 set released $::env(ECO_RELEASED_DB)
 set cones $::env(ECO_CONES)
-set prefix eco_framing
+set prefix [flow_setting ECO_PREFIX eco]
 
 read_corner_views {slow fast}
 read_db $released

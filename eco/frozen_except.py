@@ -31,7 +31,7 @@ if len(found) != 1:
 
 if args.check:
     if found[0] != listing:
-        sys.exit(f'frozen_except: the except list of {args.config} differs from {args.swept}; run make eco-framing-except')
+        sys.exit(f'frozen_except: the except list of {args.config} differs from {args.swept}; write it again without --check')
     print(f'frozen_except: {len(names)} swept cells, as listed')
 else:
     with open(args.config, 'w') as stream:

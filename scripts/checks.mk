@@ -61,11 +61,12 @@ define judged_simulation
 endef
 
 .PHONY: own-checks check-scan check-scan-dms_partition check-scan-dms_top check-reset-unknowns \
-        check-reset-unknowns-rtl check-reset-unknowns-synth check-slvt-share check-channels check-utilization \
+        check-reset-unknowns-rtl check-reset-unknowns-synth check-reset-unknowns-final check-slvt-share check-channels check-utilization \
         check-outline check-port-edges check-latencies check-ir-drop check-flat-timing
 
 # Every own check, each with its verdict, and a count on the last line
 OWN_CHECK_STEPS := check-scan-dms_partition check-scan-dms_top check-reset-unknowns-rtl check-reset-unknowns-synth \
+  check-reset-unknowns-final \
   check-slvt-share check-channels check-utilization check-outline check-port-edges check-latencies check-ir-drop \
   check-flat-timing
 
@@ -130,6 +131,9 @@ check-reset-unknowns-rtl:
 check-reset-unknowns-synth:
 	$(call reset_on_netlists,$(OWN_CHECKS)/reset/synth,$(PARTITION_NETLIST) $(TOP_NETLIST))
 
+check-reset-unknowns-final:
+	$(call reset_on_netlists,$(OWN_CHECKS)/reset/final,$(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST))
+
 # Targets read from the layouts
 check-slvt-share:
 	@python3 scripts/check_slvt_share.py $(addprefix --lef ,$(CHECK_LEFS)) $(PARTITION_CHECK_DEF) $(TOP_CHECK_DEF)
@@ -188,60 +192,3 @@ check-flat-timing:
 	  done; \
 	done; \
 	test $$failed -eq 0
-
-# Own checks of the top after the framing ECO
-# The release's checks on the ECO's files, into a folder of their own. The partition is release
-# 1.2's, so the checks that read only the partition are not repeated.
-OWN_CHECKS_FRAMING := $(OWN_CHECKS)/framing
-FRAMING_FINAL = $(ECO_FRAMING)/final
-FRAMING_CHAIN_REPORT = $(ECO_FRAMING)/chains.rpt
-FRAMING_LEVEL_REPORTS ?= $(BUILD)/signoff/dms_partition/report.json $(BUILD)/signoff/dms_top_framing/report.json
-
-OWN_FRAMING_CHECK_STEPS := check-flat-timing-framing check-slvt-share-framing check-ir-drop-framing \
-  check-scan-framing check-reset-unknowns-rtl-framing check-reset-unknowns-synth-framing \
-  check-reset-unknowns-final-framing check-channels-framing check-outline-framing check-port-edges-framing
-
-.PHONY: own-checks-framing $(OWN_FRAMING_CHECK_STEPS)
-
-own-checks-framing:
-	@passed=0; failed=0; \
-	for step in $(OWN_FRAMING_CHECK_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-check-flat-timing-framing:
-	@$(MAKE) --no-print-directory check-flat-timing OWN_CHECKS=$(OWN_CHECKS_FRAMING) \
-	  FLAT_TOP_NETLIST=$(FRAMING_FINAL)/dms_top.v FLAT_TOP_SPEF=$(FRAMING_FINAL)/dms_top_CORNER.spef
-
-check-slvt-share-framing:
-	@python3 scripts/check_slvt_share.py $(addprefix --lef ,$(CHECK_LEFS)) $(FRAMING_FINAL)/dms_top.def
-
-check-ir-drop-framing:
-	@python3 scripts/check_ir_drop.py $(FRAMING_LEVEL_REPORTS)
-
-# Every chain of the strip, with the routed partition
-check-scan-framing:
-	@$(MAKE) --no-print-directory check-scan-dms_top OWN_CHECKS=$(OWN_CHECKS_FRAMING) OWN_STAGE=final \
-	  TOP_CHECK_NETLIST=$(FRAMING_FINAL)/dms_top.v TOP_CHAIN_REPORT=$(FRAMING_CHAIN_REPORT)
-
-check-reset-unknowns-rtl-framing:
-	$(call reset_on_rtl,$(OWN_CHECKS_FRAMING)/reset/rtl,$(ECO_FRAMING_TOP_RTL) $(wildcard $(ECO_FRAMING_SRC)/rtl/models/*.sv))
-
-check-reset-unknowns-synth-framing:
-	$(call reset_on_netlists,$(OWN_CHECKS_FRAMING)/reset/synth,$(PARTITION_NETLIST) $(ECO_FRAMING_NETLIST))
-
-check-reset-unknowns-final-framing:
-	$(call reset_on_netlists,$(OWN_CHECKS_FRAMING)/reset/final,$(FLAT_PARTITION_NETLIST) $(FRAMING_FINAL)/dms_top.v)
-
-# Outline, pins and partition placement are frozen by the ECO, so these must pass as for the release
-check-channels-framing:
-	@python3 scripts/check_channels.py --lef $(PARTITION_CHECK_LEF) $(FRAMING_FINAL)/dms_top.def
-
-check-outline-framing:
-	@python3 scripts/check_outline.py $(FRAMING_FINAL)/dms_top.def
-
-check-port-edges-framing:
-	@python3 scripts/check_port_edges.py $(FRAMING_FINAL)/dms_top.def
