@@ -19,11 +19,11 @@ FLOW_EMPTY_CELLS := fakeram.*
 place-partition: $(BUILD)/dms_partition/place/dms_partition.odb
 route-partition: $(BUILD)/dms_partition/route/dms_partition.odb
 final-partition: $(BUILD)/dms_partition/final/dms_partition.gds $(BUILD)/dms_partition/final/timing_extracted.rpt \
-  $(PARTITION_VIEWS)/dms_partition_slow.lib
+  $(PARTITION_VIEWS)/dms_partition_slow.lib $(BUILD)/dms_partition/final/dms_partition_spares.csv
 views-partition: $(PARTITION_VIEWS)/dms_partition_slow.lib
 place-top: $(BUILD)/dms_top/place/dms_top.odb
 route-top: $(BUILD)/dms_top/route/dms_top.odb
-final-top: $(BUILD)/dms_top/final/dms_top.gds $(BUILD)/dms_top/final/timing_extracted.rpt
+final-top: $(BUILD)/dms_top/final/dms_top.gds $(BUILD)/dms_top/final/timing_extracted.rpt $(BUILD)/dms_top/final/dms_top_spares.csv
 images: $(BUILD)/dms_partition/dms_partition.png $(BUILD)/dms_top/dms_top.png
 
 # One stage of one design. Every stage reads the constraints, so each stage's
@@ -50,13 +50,18 @@ $(call flow_stage,$(1),$(2),floorplan,$(2) $(3) flow/$(1)/floorplan.tcl $(4))
 $(call flow_stage,$(1),$(2),power,$(BUILD)/$(1)/floorplan/$(1).odb flow/$(1)/power.tcl $(4))
 $(call flow_stage,$(1),$(2),scan,$(BUILD)/$(1)/power/$(1).odb $(4))
 $(call flow_stage,$(1),$(2),global,$(BUILD)/$(1)/scan/$(1).odb flow/$(1)/scan.tcl $(wildcard flow/$(1)/global_hook.tcl) $(4))
-$(call flow_stage,$(1),$(2),repair,$(BUILD)/$(1)/global/$(1).odb flow/$(1)/eco.tcl $(4))
+$(call flow_stage,$(1),$(2),spares,$(BUILD)/$(1)/global/$(1).odb $(4))
+$(call flow_stage,$(1),$(2),repair,$(BUILD)/$(1)/spares/$(1).odb flow/$(1)/eco.tcl $(4))
 $(call flow_stage,$(1),$(2),place,$(BUILD)/$(1)/repair/$(1).odb $(4))
 $(call flow_stage,$(1),$(2),cts,$(BUILD)/$(1)/place/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/cts*_hook.tcl) $(4))
 $(call flow_stage,$(1),$(2),global_route,$(BUILD)/$(1)/cts/$(1).odb flow/$(1)/eco.tcl $(wildcard flow/$(1)/global_route_hook.tcl) $(4))
 $(call flow_stage,$(1),$(2),route,$(BUILD)/$(1)/global_route/$(1).odb $(wildcard flow/$(1)/route_hook.tcl) $(4))
 $(call flow_stage,$(1),$(2),final_repair,$(BUILD)/$(1)/route/$(1).odb $(BUILD)/$(1)/route/$(1)_slow.spef flow/$(1)/eco.tcl $(4))
 $(call flow_stage,$(1),$(2),final,$(BUILD)/$(1)/final_repair/$(1).odb $(wildcard flow/$(1)/final_hook.tcl) $(4))
+
+# Inventory of the spare cells in the final layout
+$(BUILD)/$(1)/final/$(1)_spares.csv: $(BUILD)/$(1)/final/$(1).odb scripts/spare_inventory.py
+	python3 scripts/spare_inventory.py $(BUILD)/$(1)/final/$(1).def -o $$@
 
 # Parasitics of the routed DEF by sign-off's extractor, for the hold repair
 # that times the layout as the final timing does

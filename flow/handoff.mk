@@ -9,12 +9,6 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODEL_CORNERS := slow typical fast
 HANDOFF_SHIFT_MODEL_CORNERS := slow fast
 
-# The top after the framing ECO, in a folder beside the release's: the release's manifest would
-# take a folder inside its own for an unlisted file. Release 1.2's partition views are copied in
-# beside the ECO top's, so that the folder is a whole hand-off and reads back as one.
-HANDOFF_FRAMING := $(BUILD)/handoff_framing
-HANDOFF_FRAMING_BUILD := $(BUILD)/eco/framing
-
 .PHONY: handoff handoff-check
 
 # Copies of the final stage's GDS and parasitics and of the partition's views
@@ -36,6 +30,11 @@ $(foreach level,$(HANDOFF_LEVELS), \
 $(foreach view,dms_partition.lef $(foreach corner,$(HANDOFF_CORNERS),dms_partition_$(corner).lib), \
   $(eval $(call handoff_copy,$(PARTITION_VIEWS)/$(view),$(PARTITION_VIEWS)/dms_partition_slow.lib)) \
   $(eval HANDOFF_FROM_VIEWS += $(HANDOFF)/$(view)))
+
+# Inventories of the spare cells
+$(foreach level,$(HANDOFF_LEVELS), \
+  $(eval $(call handoff_copy,$(BUILD)/$(level)/final/$(level)_spares.csv,$(BUILD)/$(level)/final/$(level)_spares.csv)) \
+  $(eval HANDOFF_FROM_FINAL += $(HANDOFF)/$(level)_spares.csv))
 
 # What a session of the hand-off stage reads besides the final layout
 handoff_inputs = flow/stages/handoff.tcl $(FLOW_LIBS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc \
@@ -104,46 +103,12 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --stage final $(notdir $(HANDOFF_FROM_FINAL)) \
 	  --stage views $(notdir $(HANDOFF_FROM_VIEWS)) --stage handoff $(notdir $(HANDOFF_WRITTEN)) -o $@
 
-# The top after the framing ECO: its own views from the ECO's final layout, and copies of the
-# partition's views from the release's folder
-HANDOFF_FRAMING_FROM_FINAL := $(HANDOFF_FRAMING)/dms_top.gds
-$(eval $(call handoff_copy,$(HANDOFF_FRAMING_BUILD)/final/dms_top.gds,$(HANDOFF_FRAMING_BUILD)/final/dms_top.gds,$(HANDOFF_FRAMING)))
-$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_copy,$(HANDOFF_FRAMING_BUILD)/final/dms_top_$(corner).spef,$(HANDOFF_FRAMING_BUILD)/final/dms_top_slow.spef,$(HANDOFF_FRAMING))) \
-  $(eval HANDOFF_FRAMING_FROM_FINAL += $(HANDOFF_FRAMING)/dms_top_$(corner).spef))
-
-HANDOFF_FRAMING_FROM_RELEASE :=
-$(foreach file,$(filter $(HANDOFF)/dms_partition%,$(HANDOFF_FROM_FINAL) $(HANDOFF_FROM_VIEWS) $(HANDOFF_WRITTEN)), \
-  $(eval $(call handoff_copy,$(file),$(file),$(HANDOFF_FRAMING))) \
-  $(eval HANDOFF_FRAMING_FROM_RELEASE += $(HANDOFF_FRAMING)/$(notdir $(file))))
-
-HANDOFF_FRAMING_WRITTEN := $(HANDOFF_FRAMING)/dms_top.v $(HANDOFF_FRAMING)/dms_top_pg.v $(HANDOFF_FRAMING)/dms_top.lef
-$(HANDOFF_FRAMING_WRITTEN) &: $(HANDOFF_FRAMING_BUILD)/final/dms_top.odb $(call handoff_inputs,dms_top)
-	$(call handoff_session,dms_top,netlist,netlist,,$(HANDOFF_FRAMING_WRITTEN),$(HANDOFF_FRAMING_BUILD),$(HANDOFF_FRAMING))
-
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,dms_top,$(mode),$(HANDOFF_FRAMING_BUILD),$(HANDOFF_FRAMING),HANDOFF_FRAMING_WRITTEN)))
-
-$(HANDOFF_FRAMING_BUILD)/handoff/dms_top_%_undriven.sdc: $(HANDOFF_FRAMING)/dms_top_%.sdc
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_model,$(corner),func,dms_top_$(corner).lib,$(HANDOFF_FRAMING_BUILD),$(HANDOFF_FRAMING),HANDOFF_FRAMING_WRITTEN)))
-$(foreach corner,$(HANDOFF_SHIFT_MODEL_CORNERS),$(eval $(call handoff_model,$(corner),shift,dms_top_shift_$(corner).lib,$(HANDOFF_FRAMING_BUILD),$(HANDOFF_FRAMING),HANDOFF_FRAMING_WRITTEN)))
-
-HANDOFF_FRAMING_FILES := $(HANDOFF_FRAMING_FROM_FINAL) $(HANDOFF_FRAMING_FROM_RELEASE) $(HANDOFF_FRAMING_WRITTEN)
-
-$(HANDOFF_FRAMING)/manifest.tsv: $(HANDOFF_FRAMING_FILES) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF_FRAMING) --stage final $(notdir $(HANDOFF_FRAMING_FROM_FINAL)) \
-	  --stage release $(notdir $(HANDOFF_FRAMING_FROM_RELEASE)) --stage handoff $(notdir $(HANDOFF_FRAMING_WRITTEN)) -o $@
-
-handoff: final-partition final-top eco-framing $(HANDOFF)/manifest.tsv $(HANDOFF_FRAMING)/manifest.tsv
+handoff: final-partition final-top $(HANDOFF)/manifest.tsv
 	$(MAKE) --no-print-directory handoff-check
 
-# Read-back of the views as their users read them, the release's and then the
-# framing ECO's. HANDOFF_CHECKED and HANDOFF_FRAMING_CHECKED may name other
-# folders of views.
+# Read-back of the views as their users read them. HANDOFF_CHECKED may name
+# another folder of views.
 HANDOFF_CHECKED ?= $(HANDOFF)
-HANDOFF_FRAMING_CHECKED ?= $(HANDOFF_FRAMING)
 HANDOFF_CHECK_WORK := $(BUILD)/handoff_check
 HANDOFF_PYTHON ?= $(PYTHON_EXE)
 
@@ -159,15 +124,14 @@ HANDOFF_SHIFT_MODEL_PORTS := clk:scan_in[0] clk:scan_in[9] reg_clk:scan_in[10] c
   reg_clk:scan_out[10] clk:scan_en
 HANDOFF_MODEL_TOLERANCE := 2
 
-HANDOFF_CHECK_STEPS := handoff-check-manifest handoff-check-sdc handoff-check-layout handoff-check-timing \
-  handoff-check-supply handoff-check-model
-HANDOFF_FRAMING_CHECK_STEPS := $(HANDOFF_CHECK_STEPS:handoff-check-%=handoff-check-framing-%) handoff-check-framing-lef
+HANDOFF_CHECK_STEPS := handoff-check-manifest handoff-check-pins handoff-check-sdc handoff-check-layout \
+  handoff-check-timing handoff-check-supply handoff-check-model
 
-.PHONY: $(HANDOFF_CHECK_STEPS) $(HANDOFF_FRAMING_CHECK_STEPS)
+.PHONY: $(HANDOFF_CHECK_STEPS)
 
 handoff-check:
 	@passed=0; failed=0; \
-	for step in $(HANDOFF_CHECK_STEPS) $(HANDOFF_FRAMING_CHECK_STEPS); do \
+	for step in $(HANDOFF_CHECK_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
@@ -176,6 +140,17 @@ handoff-check:
 
 handoff-check-manifest:
 	@python3 scripts/handoff_manifest.py --check --folder $(HANDOFF_CHECKED) -o $(HANDOFF_CHECKED)/manifest.tsv
+
+# The pins are the contract with the chip: each level's abstract keeps release 1.3's outline,
+# pins and pin shapes
+HANDOFF_PIN_REFERENCE := tests/fixtures/release_1_3
+
+handoff-check-pins:
+	@failed=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  python3 scripts/lef_pins.py $(HANDOFF_CHECKED)/$$level.lef $(HANDOFF_PIN_REFERENCE)/$$level.lef || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 handoff-check-sdc:
 	@python3 scripts/handoff_sdc.py $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKED)/$(level)_$(mode).sdc))
@@ -247,28 +222,3 @@ handoff-check-model:
 	$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_model_check,$(corner),func,dms_top_$(corner).lib,$(HANDOFF_MODEL_PORTS))) \
 	$(foreach corner,$(HANDOFF_SHIFT_MODEL_CORNERS),$(call handoff_model_check,$(corner),shift,dms_top_shift_$(corner).lib,$(HANDOFF_SHIFT_MODEL_PORTS))) \
 	test $$failed -eq 0
-
-# The same read-back of the framing ECO's folder
-# $(call handoff_check_framing,STEP)
-define handoff_check_framing
-$(1:handoff-check-%=handoff-check-framing-%):
-	@$$(MAKE) --no-print-directory $(1) HANDOFF_CHECKED=$$(HANDOFF_FRAMING_CHECKED) HANDOFF_CHECK_WORK=$$(HANDOFF_CHECK_WORK)/framing
-endef
-$(foreach step,$(HANDOFF_CHECK_STEPS),$(eval $(call handoff_check_framing,$(step))))
-
-# Pins and outline are frozen by the ECO, so the abstract of its top must equal the release's
-handoff-check-framing-lef:
-	@mkdir -p $(HANDOFF_CHECK_WORK)/framing
-	@for lef in $(HANDOFF_CHECKED)/dms_top.lef $(HANDOFF_FRAMING_CHECKED)/dms_top.lef; do \
-	  if [ ! -s $$lef ]; then echo "FAIL handoff_framing_lef: missing $$lef"; exit 1; fi; \
-	done
-	@diff $(HANDOFF_CHECKED)/dms_top.lef $(HANDOFF_FRAMING_CHECKED)/dms_top.lef > $(HANDOFF_CHECK_WORK)/framing/dms_top_lef.diff; \
-	status=$$?; \
-	if [ $$status -ne 0 ]; then \
-	  head -n 20 $(HANDOFF_CHECK_WORK)/framing/dms_top_lef.diff; \
-	  echo "FAIL handoff_framing_lef: $(HANDOFF_FRAMING_CHECKED)/dms_top.lef differs from $(HANDOFF_CHECKED)/dms_top.lef" \
-	    "in $$(grep -c '^[<>]' $(HANDOFF_CHECK_WORK)/framing/dms_top_lef.diff) lines, see $(HANDOFF_CHECK_WORK)/framing/dms_top_lef.diff"; \
-	  exit 1; \
-	fi; \
-	echo "PASS handoff_framing_lef: $(HANDOFF_FRAMING_CHECKED)/dms_top.lef equals $(HANDOFF_CHECKED)/dms_top.lef" \
-	  "($$(wc -l < $(HANDOFF_CHECKED)/dms_top.lef) lines)"

@@ -332,7 +332,13 @@ proc net_reaches_port {net port} {
   return 0
 }
 
-set scan_flops [insts_of_master SDFH*]
+set scan_flops [scan_flops]
+set spare_flop_insts {}
+foreach inst [insts_of_master SDFH*] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flop_insts $inst
+  }
+}
 set plain_flops [llength [insts_of_master DFF*]]
 set seen [dict create]
 set lengths {}
@@ -391,6 +397,14 @@ foreach inst $scan_flops {
 verdict scan_chains [expr {$port_count == $::scan_chains && [llength $broken] == 0 && $missing == 0 && $plain_flops == 0}] \
   "$port_count chains of [llength $scan_flops] scan flops, lengths $lengths, $missing off every chain, $plain_flops plain flops [lrange $broken 0 2]"
 verdict scan_ends [expr {[llength $sync_ends] == 0}] "chains ending on a synchronizer's first stage: $sync_ends"
+set chained_spares {}
+foreach inst $spare_flop_insts {
+  if {[dict exists $seen [$inst getName]]} {
+    lappend chained_spares [$inst getName]
+  }
+}
+verdict scan_spares [expr {[llength $chained_spares] == 0}] \
+  "[llength $spare_flop_insts] spare flip-flops, [llength $chained_spares] of them on a chain [lrange $chained_spares 0 2]"
 
 # Scan enable reaches every scan flop through buffers, or an even number of
 # inverters, in a tree whose widest net drives at most 100 pins
@@ -429,6 +443,115 @@ while {[llength $pending] > 0} {
 }
 verdict scan_enable [expr {$reached == [llength $scan_flops] && $widest <= 100}] \
   "$reached of [llength $scan_flops] scan enables reached through $tree_nets nets, $inverted inverted, widest net fans out to $widest"
+
+# Spare cells: the plan's count of each kind, tied inputs and open outputs,
+# and within reach of every control register what a change needs
+set plan [dict create]
+foreach {master count} [concat $::spare_gates $::spare_flops] {
+  dict incr plan $master [expr {$count * $::spare_clusters}]
+}
+set found [dict create]
+set spare_gate_centres {}
+set spare_flop_centres {}
+set untied {}
+set driving {}
+set ties 0
+foreach inst [[block] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+  set centre [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  if {$master eq $::spare_tie} {
+    incr ties
+    continue
+  }
+  dict incr found $master
+  if {[string match SDF* $master]} {
+    lappend spare_flop_centres $centre
+  } else {
+    lappend spare_gate_centres $centre
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        lappend driving "[$inst getName]/$pin"
+      }
+    } elseif {$pin eq "CLK"} {
+      if {$net eq "NULL" || [llength [$net getBTerms]] + [llength [$net getITerms]] < 2} {
+        lappend untied "[$inst getName]/$pin"
+      }
+    } else {
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::spare_tie} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend untied "[$inst getName]/$pin"
+      }
+    }
+  }
+}
+set wrong {}
+dict for {master count} $plan {
+  set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+  if {$have != $count} {
+    lappend wrong "$master $have of $count"
+  }
+}
+dict for {master count} $found {
+  if {![dict exists $plan $master]} {
+    lappend wrong "$master $count not planned"
+  }
+}
+set total 0
+dict for {master count} $found {
+  incr total $count
+}
+verdict spare_count [expr {[llength $wrong] == 0 && $total > 0 && $ties > 0}] \
+  "$total spares of [dict size $found] kinds and $ties ties in $::spare_clusters clusters, off the plan: [lrange $wrong 0 4]"
+verdict spare_ties [expr {[llength $untied] == 0 && [llength $driving] == 0 && $total > 0}] \
+  "[llength $untied] inputs not tied or clocked [lrange $untied 0 2], [llength $driving] outputs connected [lrange $driving 0 2]"
+
+lassign $::spare_need need_gates need_flops
+set registers [spare_control_registers]
+set worst_gates 1e9
+set worst_flops 1e9
+set short {}
+foreach inst $registers {
+  lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  set gates 0
+  foreach centre $spare_gate_centres {
+    if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $::spare_reach} {
+      incr gates
+    }
+  }
+  set flops 0
+  foreach centre $spare_flop_centres {
+    if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $::spare_reach} {
+      incr flops
+    }
+  }
+  set worst_gates [expr {min($worst_gates, $gates)}]
+  set worst_flops [expr {min($worst_flops, $flops)}]
+  if {$gates < $need_gates || $flops < $need_flops} {
+    lappend short "[$inst getName] ($gates, $flops)"
+  }
+}
+verdict spare_reach [expr {[llength $registers] > 0 && [llength $short] == 0}] \
+  "[llength $registers] control registers, the least served finds $worst_gates gates and $worst_flops flip-flops within $::spare_reach um (needs $need_gates and $need_flops), [llength $short] short [lrange $short 0 2]"
 
 # Top level: channels, and fenced logic inside its fences
 if {[info exists ::partition_width]} {

@@ -16,6 +16,7 @@ VIEWS = {
     ".v": "netlist",
     ".spef": "SPEF",
     ".sdc": "SDC",
+    ".csv": "spares",
 }
 COLUMNS = ("file", "level", "view", "corner", "mode", "stage", "bytes", "sha256")
 
@@ -36,6 +37,8 @@ def describe(name):
             mode = tag
         elif tag == "pg" and view == "netlist":
             view = "pg_netlist"
+        elif tag == "spares" and view == "spares":
+            pass
         else:
             raise ValueError(f"unknown part {tag} in {name}")
     # A timing model without a mode in its name is the functional one

@@ -117,10 +117,16 @@ def trace_module(module, blocks):
     chains = [tracer.trace(number, inputs[number], outputs[number]) for number in range(len(inputs))]
 
     on_chains = {name for chain in chains for name in chain['elements']}
+    spares = [instance.name for instance in module.instances
+              if is_scan_flop(instance.master) and instance.name.startswith('spare_')]
+    chained = [name for name in spares if name in on_chains]
+    if chained:
+        raise ChainError(f'{module.name}: spare flip-flop {chained[0]} is on a chain')
     stray = [instance.name for instance in module.instances
-             if is_scan_flop(instance.master) and instance.name not in on_chains]
+             if is_scan_flop(instance.master) and instance.name not in on_chains and not instance.name.startswith('spare_')]
     if stray:
         raise ChainError(f'{module.name}: {len(stray)} scan flops on no chain, for example {stray[0]}')
+    print(f'{module.name}: {len(spares)} spare flip-flops, none on a chain')
     return chains
 
 

@@ -2,5 +2,5 @@
 
 set ::repair_slew_margin 20
 set ::repair_cap_margin 20
-set ::setup_margin 0
+set ::setup_margin 20
 set ::repair_max_utilization 80

@@ -91,3 +91,42 @@ set ::sync_first_stage *stage_1*
 
 # Picture
 set ::image_density_map 0
+
+# Spare cells (the specification's spare cell plan)
+# The partition's control logic: the partition control with its lane, read
+# and write sequencers, the SRAM requests and the read port. A cluster holds
+# what a change of about 10 gates and 2 flip-flops needs, in the proportions
+# of that logic's cones (scripts/spare_mix.py).
+set ::spare_logic {u_control u_read_port}
+set ::spare_gates {
+  INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
+}
+# The flip-flops are the scan flop that scan insertion uses, on RVT: with no
+# path through them, the top's repair moved LVT ones to RVT anyway, and an
+# idle flip-flop leaks least there.
+set ::spare_flops {SDFHx1_ASAP7_75t_R 2}
+set ::spare_tie TIELOx1_ASAP7_75t_L
+set ::spare_need {10 2}
+set ::spare_reach 40.0
+set ::spare_cover 32.0
+set ::spare_clusters 6
+set ::spare_depth 2
+set ::spare_spacing 6.0
+
+# No cluster over the spine pin group on the south edge; the SRAM band and
+# the channels' mouths are placement blockages already
+proc spare_keepouts {} {
+  set low 1e9
+  set high -1e9
+  foreach bterm [[block] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      if {[$box yMin] == 0} {
+        set low [expr {min($low, [microns [$box xMin]])}]
+        set high [expr {max($high, [microns [$box xMax]])}]
+      }
+    }
+  }
+  return [list [list [expr {$low - 2.0}] 0 [expr {$high + 2.0}] 8.0]]
+}

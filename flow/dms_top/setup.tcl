@@ -69,6 +69,14 @@ set ::layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Routing
 set ::signal_layers M2-M7
 set ::clock_layers M4-M7
+# The global routes keep a quarter of each layer's tracks in reserve for the
+# detailed router, but only a tenth on M6 and M7. In the spine those layers
+# carry the trunk and long wires with no pin to reach, and the one row of
+# gcells at the spine's south edge over pair 0, where the trunk, the merge
+# FIFOs' gated clocks and the station's wires pass together, overflowed by
+# one track on some thirty M6 edges with the quarter kept back (2.0's first
+# runs; 1.2 had one such edge).
+set ::route_adjustments {M2-M5 0.25 M6-M7 0.10}
 
 # Placement, and the band that the placed utilization (cells and macros over
 # the core) must keep to. The top's cells fill a tenth of the room that the
@@ -113,4 +121,65 @@ proc pin_group_spans {} {
     }
   }
   return $groups
+}
+
+# Spare cells (the specification's spare cell plan)
+# The top's own control logic: register port, core registers, command
+# arbiter, dispatcher, sequencer and merge. A cluster holds what a change of
+# about 20 gates and 4 flip-flops needs, in the proportions of that logic's
+# cones (scripts/spare_mix.py): inverters, NAND and NOR, buffers, AOI and
+# OAI, AO22 as the 2:1 multiplexer that the library lacks, OA21 and XOR.
+set ::spare_logic {u_register_port u_core_registers u_command_arbiter u_dispatcher u_sequencer u_merge}
+set ::spare_gates {
+  INVx1_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 BUFx2_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 2 OAI21x1_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2 OA21x2_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+}
+# The flip-flops are the scan flop that scan insertion uses, on RVT: with no
+# path through them, the top's repair moved LVT ones to RVT anyway, and an
+# idle flip-flop leaks least there.
+set ::spare_flops {SDFHx1_ASAP7_75t_R 4}
+set ::spare_tie TIELOx1_ASAP7_75t_L
+set ::spare_need {20 4}
+set ::spare_reach 40.0
+set ::spare_cover 35.0
+set ::spare_clusters 20
+set ::spare_depth 2
+set ::spare_spacing 6.0
+
+# No cluster in the spine's trunk columns, across the partitions' pin groups
+# or in the weight banks' channel
+proc spare_keepouts {} {
+  set spine_low $::partition_height
+  set spine_high [expr {$::partition_height + $::spine_height}]
+  set boxes {}
+  foreach span [pin_group_spans] {
+    lassign $span x1 x2
+    lappend boxes [list [microns $x1] $spine_low [microns $x2] $spine_high]
+  }
+  foreach pair {{0 1} {2 3}} {
+    set west [[find_macro *u_weight_bank_[lindex $pair 0]*] getBBox]
+    set east [[find_macro *u_weight_bank_[lindex $pair 1]*] getBBox]
+    lappend boxes [list [microns [$west xMax]] [microns [$west yMin]] [microns [$east xMin]] [microns [$west yMax]]]
+  }
+  set columns {}
+  foreach inst [[block] getInsts] {
+    if {[string match trunk_repeater* [$inst getName]]} {
+      lappend columns [microns [lindex [$inst getLocation] 0]]
+    }
+  }
+  set columns [lsort -real $columns]
+  set start ""
+  set last ""
+  foreach x [concat $columns 1e9] {
+    if {$start ne "" && $x - $last > 10.0} {
+      lappend boxes [list [expr {$start - 2.0}] $spine_low [expr {$last + 3.0}] $spine_high]
+      set start ""
+    }
+    if {$start eq ""} {
+      set start $x
+    }
+    set last $x
+  }
+  return $boxes
 }

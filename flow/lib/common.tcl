@@ -19,7 +19,7 @@ proc design_file {name} {
   return [file join $::flow_root flow $::flow_design $name]
 }
 
-foreach library {floorplan scan} {
+foreach library {floorplan scan spares} {
   source [file join $::flow_root flow lib $library.tcl]
 }
 

@@ -197,8 +197,15 @@ proc link_chain {order scan_in scan_out} {
   drive_port $scan_out $previous
 }
 
+# Scan flops of the design; spare flip-flops stay off the chains
 proc scan_flops {} {
-  return [insts_of_master SDFH*]
+  set found {}
+  foreach inst [insts_of_master SDFH*] {
+    if {![string match spare_* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
 }
 
 proc write_chain_report {file chains} {

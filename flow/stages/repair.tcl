@@ -3,7 +3,7 @@ source [design_file eco.tcl]
 
 # A session of its own, so that the repair starts from estimates that the
 # database alone gives, as every later stage will see them
-load_stage global
+load_stage spares
 estimate_parasitics -placement
 report_stage_timing repair before
 
