@@ -297,7 +297,7 @@ proc spare_make_cluster {number centre clock_net} {
   set tie_nets {}
   for {set start 0} {$start < [llength $pins]} {incr start 12} {
     set tie [odb::dbInst_create [block] $tie_master "${prefix}_tie_[llength $ties]"]
-    set net [odb::dbNet_create [block] "${prefix}_tie_[llength $ties]"]
+    set net [odb::dbNet_create [block] "${prefix}_low_[llength $ties]"]
     [$tie findITerm L] connect $net
     foreach iterm [lrange $pins $start [expr {$start + 11}]] {
       $iterm connect $net
