@@ -151,7 +151,9 @@ power-sources: $(BUILD)/dms_top/power/dms_top.odb
 	python3 scripts/power_sources.py $(BUILD)/dms_top/power/bumps.txt signoff/dms_top.toml
 
 # Small copies of the layout pictures for runs/
-pictures: images $(BUILD)/dms_top/dms_top_routed.png
+pictures: images $(BUILD)/dms_top/dms_top_routed.png $(BUILD)/dms_partition/dms_partition_spares.png $(BUILD)/dms_top/dms_top_spares.png
+	convert $(BUILD)/dms_partition/dms_partition_spares.png -resize 900x -colors 32 -strip runs/dms_partition_spares.png
+	convert $(BUILD)/dms_top/dms_top_spares.png -resize 1400x -colors 32 -strip runs/dms_top_spares.png
 	convert $(BUILD)/dms_partition/dms_partition.png -resize 800x -colors 32 -strip runs/dms_partition_placed.png
 	convert $(BUILD)/dms_top/dms_top.png -resize 900x -colors 32 -strip runs/dms_top_placed.png
 	convert $(BUILD)/dms_top/dms_top_routed.png -resize 900x -colors 64 -strip runs/dms_top_routed.png

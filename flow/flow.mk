@@ -116,6 +116,11 @@ $(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).odb flow/stages/routed_i
 	  $(FLOW_VIEWER) -exit flow/stages/routed_image.tcl > $(BUILD)/$(1)/routed_image.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/routed_image.log; exit 1; }
 
+$(BUILD)/$(1)/$(1)_spares.png: $(BUILD)/$(1)/final/$(1).odb flow/stages/spares_image.tcl
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/$(1) FLOW_DESIGN=$(1) QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_VIEWER) -exit flow/stages/spares_image.tcl > $(BUILD)/$(1)/spares_image.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/spares_image.log; exit 1; }
+
 $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/place/$(1).odb flow/stages/image.tcl
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/$(1) FLOW_DESIGN=$(1) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_VIEWER) -exit flow/stages/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
