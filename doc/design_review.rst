@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. The table keeps each fault with its failing case, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their ``+test=`` argument (see the testbench's README), and flow runs by their record in ``runs/``.
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and were given only the requirements and the plan. The spare cell plan of release 2.0, a change to the floorplan of both levels, was reviewed a third time by a reviewer who was given only the specification with that plan. They worked concrete cases through it and reported only faults that they could show. The table keeps each fault with its failing case, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their ``+test=`` argument (see the testbench's README), and flow runs by their record in ``runs/``.
 
 First review
 ------------
@@ -128,3 +128,106 @@ Second review
      - serious
      - Plain two-stage synchronizers with no asynchronous clear, so every register and port output sees the reset at the same edge. The two stages count in the minimum reset length.
      - ``+test=min_resets`` and ``+test=core_reset``, and the crossing check of sign-off.
+
+Third review: spare cells
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The register port's ``reg_clk`` front end had no spare flip-flops, since every cluster's flip-flops took the clock of most registers in its reach, which was ``clk`` for all 20. No change could add a ``reg_clk`` register or a synchronizer stage.
+     - high
+     - Each cluster serves one clock. The stage places clusters per clock, and 4 of the top's 20 clusters are on ``reg_clk``. The reach counts only flip-flops on the register's own clock.
+     - The spare reach verdict of the floorplan check and of ``check-spares-*``, which failed with 308 ``reg_clk`` registers short on the first build (r30).
+   * - 2
+     - The library's scan flop has only QN and no reset, so a new register with a true output or a reset costs gates, and a 2-bit enabled counter with reset does not fit one partition cluster.
+     - high
+     - The specification states it. A change of that size takes spares from a second cluster, which every register outside a bank channel reaches.
+     - Open: no set of template fixes is mapped onto a cluster's cells.
+   * - 3
+     - Registers deep in a bank channel may be out of reach of the one cluster at its mouth, and room for it was only asserted.
+     - high
+     - The stage fails if any control register lacks a cluster within 35 um, and the checks measure every register.
+     - The spare reach verdict on the placed and final layouts: 0 registers short at both levels (r31).
+   * - 4
+     - Reach was established after global placement only, and later steps move registers and spares.
+     - high
+     - Spares are held in place once legalized, and ``check-spares-*`` measures the reach on the final layout. It found a merge register pushed 174 um by legalization away from a cluster that stood in the S0 station's fence, and clusters now keep out of every fence.
+     - ``check-spares-dms_partition`` and ``check-spares-dms_top`` in the own checks (r30, r31).
+   * - 5
+     - Spare flip-flops were neither held from optimization nor fixed in place, so a sweep or repair could remove or move them.
+     - medium
+     - Flip-flops are held once the clock tree is built, and every spare keeps its place after legalization.
+     - The spare count verdict on the final layout (every kind and master as planned) and the inventory.
+   * - 6
+     - The layers that a metal-only change may use were not defined.
+     - medium
+     - "Use in a later change" defines the base layers as those up to the cells' own shapes, and lets a change use every routing layer and via.
+     - The specification only.
+   * - 7
+     - Spare flip-flops are on the free-running clock, so a fix inside a clock-gated group has to build its enable, and no spare clock gate exists.
+     - medium
+     - The specification states both.
+     - The specification only.
+   * - 8
+     - A used spare flip-flop is a non-scan register, and spare gates add untested faults. No test policy was stated.
+     - medium
+     - A used spare stays off the chains unless the change links it in. The policy is stated.
+     - Open: no fault coverage with the spares counted is measured.
+   * - 9
+     - Equivalence with some 180 extra registers and 900 unloaded gates was not addressed.
+     - medium
+     - None needed.
+     - Sign-off's equiv and rtl checks at both levels, and the placed partition's equivalence in CI (r31).
+   * - 10
+     - The timing risk of a change that reaches 40 um away with x1 cells is not bounded.
+     - medium
+     - None.
+     - Open: no ECO rehearsal on the 2.0 database.
+   * - 11
+     - Whether the cluster count is an input or a result, and the one-reach count, could not be checked.
+     - medium
+     - The count is a setting, the stage reports the clusters that one reach takes and fails if the setting is smaller.
+     - The spares stage's log, quoted in r30 (13 clusters at the top, 3 in a partition).
+   * - 12
+     - The SRAM request registers in the pin channels are excluded, though up to 40 um into the SRAM row.
+     - medium
+     - The specification states the exclusion as an accepted risk.
+     - The specification only.
+   * - 13
+     - Changes across levels, in the spine or for one partition copy have nothing to use.
+     - medium
+     - The specification lists these limits.
+     - The specification only.
+   * - 14
+     - Only tie-low cells, and cutting a pin off a shared tie net could leave others floating.
+     - low
+     - A constant 1 comes from a spare inverter. Unused inputs must stay on a tie net of their cluster.
+     - The spare ties verdict, which any later change must pass again.
+   * - 15
+     - The checks cited did not show that spare inputs are tied and outputs open.
+     - medium
+     - The spare ties verdict checks every input on a tie cell's net or the clock, and every output open, and the inventory fails on a flip-flop whose clock pin leads to no clock port.
+     - The floorplan check and ``check-spares-*``.
+   * - 16
+     - The inventory lacked the tie nets and clocks that a change needs.
+     - low
+     - It carries the tie net, clock and leaf net of every spare.
+     - ``LEVEL_spares.csv`` in the hand-off (r32).
+   * - 17
+     - The mix's stated reason contradicted its table.
+     - low
+     - The specification now gives the rule: universal gates first, then the complex gates weighted by the cones.
+     - The specification only.
+   * - 18
+     - The power and utilization figures were not carried through.
+     - low
+     - The 2.0 figures come from its own sign-off runs.
+     - r31. Power without the spares was not measured.

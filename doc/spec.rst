@@ -407,6 +407,112 @@ In the west block the four banks form two mirrored pairs, one north and one sout
 
 Partitions route signals on M1 to M5 and the top on M1 to M7. The spine buses run on M6 in the spine and drop onto the partitions' pins on M5 (see "Layers and widths" in :doc:`bus_plan`). M8 and M9 carry the top's power mesh.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare gates and flip-flops in their base layers, so that a small change after tape-out can be made in the metal layers alone. The spares are grouped in clusters, placed where each level's control logic ends up after global placement. Each control register must find, within 40 um (Manhattan, cell centre to cell centre), the spares of one change: about 20 gates and 4 flip-flops on its own clock at the top, and 10 gates and 2 flip-flops in a partition.
+
+The control logic is the part that a late fix is likely to touch. At the top it is the register port, the core registers, the command arbiter, the dispatcher, the sequencer and the merge (5,505 registers, 308 of them on ``reg_clk``). In a partition it is the partition control with its lane, read and write sequencers, and the read port (304 registers). The lane array, the requantizers and the scale store are data paths and get no spares. Neither does the SRAM request logic, whose registers sit in the pin channels beside the macros, up to 40 um into the SRAM row, where the channels leave no room for a cluster. A fix there has to reach the nearest cluster below the row, and it is not covered by the reach target.
+
+Mix
+~~~
+
+We sized one cluster for one change, and weighted it by the gates that the control registers' cones are built of (``scripts/spare_mix.py`` on the synthesized netlists). Synthesis builds those cones mostly from inverters and AO/OA gates, with a few percent of NAND, NOR and XOR. A fix is small and hand-made, though, so the universal gates come first: NAND2, NOR2 and inverters make up half of each cluster, and the complex gates, the XOR and the multiplexer follow. The library has no 2:1 multiplexer, and an AO22 with an inverter stands in for one.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cell
+     - top
+     - partition
+   * - ``INVx1``
+     - 4
+     - 2
+   * - ``NAND2x1``
+     - 3
+     - 2
+   * - ``NOR2x1``
+     - 3
+     - 1
+   * - ``BUFx2``
+     - 2
+     - 1
+   * - ``AOI21x1``
+     - 2
+     - 1
+   * - ``OAI21x1``
+     - 2
+     - 1
+   * - ``AO22x1`` (multiplexer)
+     - 2
+     - 1
+   * - ``OA21x2``
+     - 1
+     - 0
+   * - ``XOR2x1``
+     - 1
+     - 1
+   * - ``SDFHx1`` (flip-flop)
+     - 4
+     - 2
+   * - ``TIELOx1``
+     - 5
+     - 3
+
+The gates are LVT, like the synthesized logic, because a fix usually lands on a path that was already timed. The flip-flops are the scan flop of the flow's scan insertion (``SDFHx1``, whose only output is QN), on RVT. A flip-flop with no path through it was moved to RVT by the top's repair anyway, and it leaks least there. The flip-flop has no reset pin, so a register with a reset takes a gate for it, as every register of the design does.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Each cluster serves one clock, the one on which its flip-flops are clocked. The flow's ``spares`` stage runs after global placement. It reads the placed control registers and their clocks, and puts the cluster centres on a 2 um grid, one at a time. First every control register gets a cluster of its own clock within 35 um, those with the fewest places in reach first. Then clusters go where registers still reach fewer than two, and the rest where the most registers share the fewest clusters, so that the spread follows the register count. Centres stand at least 6 um apart. The stage covers 35 um, not 40, to leave room for legalization, which moves a cluster's cells by a few microns. Two clusters per register mean that the target still holds after a first change has used up the nearest cluster. The number of clusters is a setting of each level, and the stage fails if it is too small for one reach.
+
+.. list-table:: Spares by level
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - gates
+     - flip-flops
+     - ties
+     - area (um2)
+     - share of standard cells
+   * - top
+     - 20 (16 on ``clk``, 4 on ``reg_clk``)
+     - 400
+     - 80
+     - 100
+     - 70.6
+     - 2.6% of 22,621
+   * - partition
+     - 6
+     - 60
+     - 12
+     - 18
+     - 10.9
+     - 0.4% of 24,015
+
+One reach takes 13 clusters at the top and 3 in a partition, and the counts above are what two reaches take. The top needs more because its control logic runs along the west block and the spine from the banks to pair 1, on two clocks. The partition's control logic is compact (about 120 by 30 um), so its spares come to well under the 1% that a spread over the whole partition would take. The partition's utilization is 54.0% with its spares and 53.9% without them.
+
+No cluster stands in a fence (the spine stations' and the port column's), in the spine's trunk repeater columns, across the partitions' spine pin groups or in the weight banks' channels at the top, nor over the spine pin group, the SRAM band or the pin channels' mouths in a partition. Registers inside a bank channel are reached from its mouth, where room allows one cluster, so they get one reach instead of two.
+
+Ties, keeping and checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low by a ``TIELOx1`` of its own cluster, one tie for each dozen pins, and every output is left open. A change that needs a constant 1 takes it from a spare inverter on a tie net. Gates, ties and tie nets are held from optimization from the start, so repair neither sizes nor removes them. The flip-flops are held only once the clock tree is built, because a held flip-flop stops the clock tree builder. Once legalized, every spare keeps its place, so later placement steps move none of them.
+
+Each spare flip-flop has its clock pin on its cluster's clock from the start, so the clock tree gives it a leaf like any other register. That costs 12 clock sinks in a partition and 80 at the top, and their clock pin power, but a later change then connects data pins only and leaves the balanced tree as it is. With the clock pin tied off instead, the change would hang a new load on a leaf net, which moves that leaf's latency and the skew of every register on it. Spare flip-flops are on the free-running clock, so a fix inside a clock-gated group builds its enable as a multiplexer on the data input. The data, scan input and scan enable pins are tied low, so the spares are off every scan chain.
+
+Every spare is named ``spare_cNN_KIND_K`` (cluster, kind, number) and the nets that tie it ``spare_cNN_low_K``. The final stage writes an inventory of each level, ``LEVEL_spares.csv``, with the name, kind, master, cluster, place (lower left corner, in the level's own coordinates), tie net and, for a flip-flop, its clock and leaf net. The hand-off carries it.
+
+The floorplan check of each placed level and the spare check of each final level count the spares by kind against this plan, check that every input is tied or clocked and every output open, and measure the reach of every control register, counting only flip-flops on its own clock. The floorplan check and the scan shift check confirm that no spare is on a chain.
+
+Use in a later change
+~~~~~~~~~~~~~~~~~~~~~
+
+The base layers are those up to the cells' own shapes. A metal-only change on release 2.0 may change every routing layer and via (M1 to M7 at the top, M1 to M5 in a partition). It disconnects a spare's inputs from their tie net, connects them and the output to the design's nets, and routes the changed nets again. Unused spare inputs must stay on a tie net of their cluster. A used spare flip-flop stays off the chains, with its scan enable and scan input tied, unless the change also links it into a chain.
+
+Such a change cannot add, move or resize a cell or change its threshold flavour, add a register on another clock than its cluster's, add a clock gate, or add a pin to either level. A change in a partition changes all eight copies, so a fix for one copy must decode ``partition_id``. The spine stations and the east margin hold no spares.
+
 Power
 -----
 

@@ -66,7 +66,7 @@ endef
 
 # Every own check, each with its verdict, and a count on the last line
 OWN_CHECK_STEPS := check-scan-dms_partition check-scan-dms_top check-reset-unknowns-rtl check-reset-unknowns-synth \
-  check-reset-unknowns-final \
+  check-reset-unknowns-final check-spares-dms_partition check-spares-dms_top \
   check-slvt-share check-channels check-utilization check-outline check-port-edges check-latencies check-ir-drop \
   check-flat-timing
 
@@ -133,6 +133,15 @@ check-reset-unknowns-synth:
 
 check-reset-unknowns-final:
 	$(call reset_on_netlists,$(OWN_CHECKS)/reset/final,$(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST))
+
+# Spare cells of each level in its layout under check: count, ties and reach
+check-spares-%:
+	@mkdir -p $(OWN_CHECKS)/spares
+	@FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/$* FLOW_DESIGN=$* FLOW_DEF=$(BUILD)/$*/$(OWN_STAGE)/$*.def \
+	  $(FLOW_VIEWER) -exit scripts/check_spares.tcl > $(OWN_CHECKS)/spares/$*.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|check)" $(OWN_CHECKS)/spares/$*.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^check: all passed" $(OWN_CHECKS)/spares/$*.log; then \
+	  echo "FAIL check-spares-$*: exit $$status, see $(OWN_CHECKS)/spares/$*.log"; exit 1; fi
 
 # Targets read from the layouts
 check-slvt-share:

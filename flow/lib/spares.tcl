@@ -74,13 +74,20 @@ proc spare_clock_port {inst} {
 }
 
 # Boxes that no cluster may overlap: macros and blocks with their halos, the
-# placement blockages and the design's own keep-outs, in microns
+# fences of other logic, the placement blockages and the design's own
+# keep-outs, in microns. A cluster held in a fence that is not its own made
+# the legalizer push a merge register 174 um away from it.
 proc spare_blocked_boxes {} {
   set boxes {}
   foreach inst [macro_insts] {
     set box [$inst getBBox]
     lappend boxes [list [expr {[microns [$box xMin]] - $::macro_halo}] [expr {[microns [$box yMin]] - $::macro_halo}] \
       [expr {[microns [$box xMax]] + $::macro_halo}] [expr {[microns [$box yMax]] + $::macro_halo}]]
+  }
+  foreach region [[block] getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
   }
   foreach blockage [[block] getBlockages] {
     set box [$blockage getBBox]
@@ -100,11 +107,11 @@ proc spare_point_blocked {x y boxes margin} {
   return 0
 }
 
-# The candidate of a list that serves most: with bare set, the most
-# registers without a cluster; else the most registers short of the depth,
-# then the most registers per cluster that reaches them. Only candidates
-# at the spacing from every centre count.
-proc spare_best_candidate {candidates indices covered centres bare} {
+# The candidate of a list that serves most registers of one clock: with bare
+# set, the most without a cluster; else the most short of their depth, then
+# the most per cluster that reaches them. Only candidates at the spacing from
+# every centre count. Returns the candidate and its score.
+proc spare_best_candidate {candidates indices covered centres clock bare} {
   set best ""
   set best_score -1
   foreach index $indices {
@@ -124,6 +131,9 @@ proc spare_best_candidate {candidates indices covered centres bare} {
     set short 0
     set shared 0.0
     foreach point $near {
+      if {[lindex $::spare_point_clock $point] ne $clock} {
+        continue
+      }
       set count [lindex $covered $point]
       if {$count == 0} {
         incr without
@@ -139,22 +149,26 @@ proc spare_best_candidate {candidates indices covered centres bare} {
       set best $index
     }
   }
-  return $best
+  return [list $best $best_score]
 }
 
-proc spare_take_candidate {candidate centres_name covered_name} {
+# A cluster serves the registers of its own clock in its reach
+proc spare_take_candidate {candidate clock centres_name covered_name} {
   upvar $centres_name centres $covered_name covered
   lassign $candidate x y near
-  lappend centres [list $x $y]
+  lappend centres [list $x $y $clock]
   foreach point $near {
-    lset covered $point [expr {[lindex $covered $point] + 1}]
+    if {[lindex $::spare_point_clock $point] eq $clock} {
+      lset covered $point [expr {[lindex $covered $point] + 1}]
+    }
   }
 }
 
-# Cluster centres: first one in reach of every control register, then more
-# where registers reach fewer than the depth, then where the most registers
-# share the fewest clusters, so that the spread follows the register count. Candidates lie on a grid over the core, clear of the
-# blocked boxes by half a cluster.
+# Cluster centres, each with the clock of its flip-flops: first one in reach
+# of every control register on its clock, then more where registers reach
+# fewer than the depth, then where the most registers share the fewest
+# clusters, so that the spread follows the register count. Candidates lie on
+# a grid over the core, clear of the blocked boxes by half a cluster.
 proc spare_cluster_centres {registers} {
   lassign [list [microns [[[block] getCoreArea] xMin]] [microns [[[block] getCoreArea] yMin]] \
     [microns [[[block] getCoreArea] xMax]] [microns [[[block] getCoreArea] yMax]]] cx1 cy1 cx2 cy2
@@ -164,7 +178,9 @@ proc spare_cluster_centres {registers} {
   set keepouts [spare_keepouts]
   set points {}
   set ::spare_point_depth {}
+  set ::spare_point_clock {}
   foreach inst $registers {
+    lappend ::spare_point_clock [spare_clock_port $inst]
     lassign [inst_centre $inst] x y
     lappend points [list [microns $x] [microns $y]]
     lappend ::spare_point_depth [expr {[spare_point_blocked [microns $x] [microns $y] $keepouts 0] ? 1 : $::spare_depth}]
@@ -219,12 +235,13 @@ proc spare_cluster_centres {registers} {
     if {[lindex $covered $point] > 0} {
       continue
     }
-    set best [spare_best_candidate $candidates [lindex $reach_of $point] $covered $centres 1]
+    set clock [lindex $::spare_point_clock $point]
+    lassign [spare_best_candidate $candidates [lindex $reach_of $point] $covered $centres $clock 1] best
     if {$best eq ""} {
       lassign [lindex $points $point] px py
       error "spares: no place in reach of the control register at [format {%.1f %.1f} $px $py] at $::spare_spacing um from the other clusters"
     }
-    spare_take_candidate [lindex $candidates $best] centres covered
+    spare_take_candidate [lindex $candidates $best] $clock centres covered
   }
   puts "spares: [llength $centres] clusters reach every control register"
   if {[llength $centres] > $::spare_clusters} {
@@ -235,12 +252,22 @@ proc spare_cluster_centres {registers} {
   for {set index 0} {$index < [llength $candidates]} {incr index} {
     lappend all $index
   }
+  set clocks [lsort -unique $::spare_point_clock]
   while {[llength $centres] < $::spare_clusters} {
-    set best [spare_best_candidate $candidates $all $covered $centres 0]
+    set best ""
+    set best_score -1
+    foreach clock $clocks {
+      lassign [spare_best_candidate $candidates $all $covered $centres $clock 0] index score
+      if {$index ne "" && $score > $best_score} {
+        set best $index
+        set best_score $score
+        set best_clock $clock
+      }
+    }
     if {$best eq ""} {
       error "spares: no room for cluster [llength $centres] at $::spare_spacing um from the others"
     }
-    spare_take_candidate [lindex $candidates $best] centres covered
+    spare_take_candidate [lindex $candidates $best] $best_clock centres covered
   }
   set uncovered 0
   set single 0
@@ -352,8 +379,7 @@ proc spare_make_cluster {number centre clock_net} {
   return $ordered
 }
 
-# Every cluster, each flip-flop on the clock of most of the registers that
-# its cluster covers
+# Every cluster, its flip-flops on the clock of the registers that it serves
 proc spare_insert {} {
   set registers [spare_control_registers]
   if {[llength $registers] == 0} {
@@ -363,22 +389,7 @@ proc spare_insert {} {
   set made 0
   set number 0
   foreach centre $centres {
-    lassign $centre cx cy
-    set votes [dict create]
-    foreach inst $registers {
-      lassign [inst_centre $inst] x y
-      if {abs([microns $x] - $cx) + abs([microns $y] - $cy) <= $::spare_cover} {
-        dict incr votes [spare_clock_port $inst]
-      }
-    }
-    set port ""
-    set best 0
-    dict for {name count} $votes {
-      if {$count > $best} {
-        set best $count
-        set port $name
-      }
-    }
+    lassign $centre cx cy port
     set clock_net [[[block] findBTerm $port] getNet]
     set cells [spare_make_cluster $number $centre $clock_net]
     incr made [llength $cells]
@@ -387,4 +398,28 @@ proc spare_insert {} {
   }
   global_connect
   puts "spares: $made cells in $number clusters for [llength $registers] control registers"
+}
+
+# Once legalized, the spares keep their places, and once the clock tree has
+# its sinks, the flip-flops are held from optimization too
+proc spare_hold_places {} {
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[spare_is_spare $inst]} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  puts "spares: $count cells held in place"
+}
+
+proc spare_hold_flops {} {
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[spare_is_spare $inst] && [spare_is_register $inst]} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "spares: $count flip-flops held from optimization"
 }

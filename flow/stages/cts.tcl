@@ -8,6 +8,7 @@ keep_port_cells
 # Clock tree
 design_hook cts_tree
 clock_tree_synthesis -max_skew $::clock_max_skew -max_slew $::clock_max_slew
+spare_hold_flops
 
 # Port budgets now count from the tree's mean arrival, so the constraints are
 # read again with the tree in place

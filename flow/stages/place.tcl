@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. lib common.tcl]
 load_stage repair
 detailed_placement
 optimize_mirroring
+spare_hold_places
 check_placement -verbose
 check_macros
 check_supplies

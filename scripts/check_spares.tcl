@@ -1,0 +1,142 @@
+# Spare cell check of a level's DEF: the plan's count of each kind, tied
+# inputs and open outputs, and within reach of every control register what a
+# change needs. The floorplan check sources it; alone it reads the final DEF
+# (FLOW_DESIGN, or FLOW_DEF).
+
+if {![info exists ::failures]} {
+  source [file join [file dirname [info script]] .. flow lib common.tcl]
+  read_physical_views
+  set def_file [flow_setting FLOW_DEF [file join [stage_dir final] $::flow_design.def]]
+  read_def $def_file
+  puts "check: spares of $::flow_design from $def_file"
+  set ::standalone 1
+  set ::failures 0
+  proc verdict {name ok detail} {
+    if {$ok} {
+      puts "PASS $name: $detail"
+    } else {
+      puts "FAIL $name: $detail"
+      incr ::failures
+    }
+  }
+  proc box_microns {box} {
+    return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+
+set plan [dict create]
+foreach {master count} [concat $::spare_gates $::spare_flops] {
+  dict incr plan $master [expr {$count * $::spare_clusters}]
+}
+set found [dict create]
+set spare_gate_centres {}
+set spare_flop_centres {}
+set untied {}
+set driving {}
+set ties 0
+foreach inst [[block] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+  set centre [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  if {$master eq $::spare_tie} {
+    incr ties
+    continue
+  }
+  dict incr found $master
+  if {[string match SDF* $master]} {
+    lappend spare_flop_centres [concat $centre [spare_clock_port $inst]]
+  } else {
+    lappend spare_gate_centres $centre
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        lappend driving "[$inst getName]/$pin"
+      }
+    } elseif {$pin eq "CLK"} {
+      if {$net eq "NULL" || [llength [$net getBTerms]] + [llength [$net getITerms]] < 2} {
+        lappend untied "[$inst getName]/$pin"
+      }
+    } else {
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::spare_tie} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend untied "[$inst getName]/$pin"
+      }
+    }
+  }
+}
+set wrong {}
+dict for {master count} $plan {
+  set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+  if {$have != $count} {
+    lappend wrong "$master $have of $count"
+  }
+}
+dict for {master count} $found {
+  if {![dict exists $plan $master]} {
+    lappend wrong "$master $count not planned"
+  }
+}
+set total 0
+dict for {master count} $found {
+  incr total $count
+}
+verdict spare_count [expr {[llength $wrong] == 0 && $total > 0 && $ties > 0}] \
+  "$total spares of [dict size $found] kinds and $ties ties in $::spare_clusters clusters, off the plan: [lrange $wrong 0 4]"
+verdict spare_ties [expr {[llength $untied] == 0 && [llength $driving] == 0 && $total > 0}] \
+  "[llength $untied] inputs not tied or clocked [lrange $untied 0 2], [llength $driving] outputs connected [lrange $driving 0 2]"
+
+lassign $::spare_need need_gates need_flops
+set registers [spare_control_registers]
+
+set worst_gates 1e9
+set worst_flops 1e9
+set short {}
+foreach inst $registers {
+  lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  set gates 0
+  foreach centre $spare_gate_centres {
+    if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $::spare_reach} {
+      incr gates
+    }
+  }
+  set flops 0
+  set clock [spare_clock_port $inst]
+  foreach centre $spare_flop_centres {
+    if {[lindex $centre 2] eq $clock && abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $::spare_reach} {
+      incr flops
+    }
+  }
+  set worst_gates [expr {min($worst_gates, $gates)}]
+  set worst_flops [expr {min($worst_flops, $flops)}]
+  if {$gates < $need_gates || $flops < $need_flops} {
+    lappend short "[$inst getName] ($gates, $flops)"
+  }
+}
+verdict spare_reach [expr {[llength $registers] > 0 && [llength $short] == 0}] \
+  "[llength $registers] control registers, the least served finds $worst_gates gates and $worst_flops flip-flops of its clock within $::spare_reach um (needs $need_gates and $need_flops), [llength $short] short [lrange $short 0 2]"
+
+if {[info exists ::standalone]} {
+  if {$::failures > 0} {
+    puts "check: $::failures failed"
+    exit 1
+  }
+  puts "check: all passed"
+}
