@@ -6,7 +6,7 @@ shaoyang-dms is delivered as one hard block, ``dms_top``, of 832.464 x 208.44 um
 Hand-off views
 --------------
 
-The block is handed over as release 1.3 (see :doc:`release`), whose top is release 1.2's with the framing ECO (see below). ``make handoff`` writes every view below into ``build/handoff/`` from the routed layouts, with ``manifest.tsv`` naming each file's level, view, corner or mode, the stage that wrote it and its checksum. ``make handoff-check`` reads every view back as its user would, and runs at the end of ``make handoff`` (r14, r15, r17, r19).
+The block is handed over as release 2.0 (see :doc:`release`), both levels built from source with release 1.3's function and with spare cells in their base layers (see below). ``make handoff`` writes every view below into ``build/handoff/`` from the routed layouts, with ``manifest.tsv`` naming each file's level, view, corner or mode, the stage that wrote it and its checksum. ``make handoff-check`` reads every view back as its user would, and runs at the end of ``make handoff`` (r14, r15, r17, r19).
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,9 @@ The block is handed over as release 1.3 (see :doc:`release`), whose top is relea
    * - SDC
      - functional and shift mode
      - functional and shift mode
+   * - spare cells
+     - ``dms_top_spares.csv``, every spare's name, kind, master, cluster, place, tie net and clock
+     - ``dms_partition_spares.csv``, the same in the partition's own coordinates
 
 The timing netlists leave out fill, tap and decap cells, which have no timing view. The netlists with supply pins carry every instance. The SDC files are plain SDC with numeric values, written by the timer after the constraints were applied, and need nothing from the sign-off command. The constraints in ``constraints/`` take the mean clock arrival from a Tcl procedure that the sign-off installation provides, so they run only where that is installed. The SPEF files come from the same extractor that sign-off runs, with the platform's via resistances, and equal sign-off's parasitics line for line but for the time stamp (r18). The platform has one set of extraction rules, so the three corners' files hold the same extraction. The SRAM cells are empty in both GDS files, because the kit has no layout for them, and they have one timing view for every corner, so every arc through them is an estimate. The spine buses, their stations and layers are described in :doc:`bus_plan`.
 
@@ -44,14 +47,12 @@ The top's Liberty models are written without driving cells on the ports, so the 
 
 Every other arc of the model agreed with the routed top within 0.6 ps at the ports that the read-back compares (r14). The typical model serves the chip's power analysis. The shift-mode models time chip-level scan through the strip, under the block's shift constraints: they hold the arcs of ``scan_in``, ``scan_out`` and ``scan_en`` that the functional models cut, and agree with the routed top within 0.8 ps at the seven scan ports compared (r17).
 
-Release 1.3: the framing ECO
-----------------------------
+Release 2.0: the new base
+-------------------------
 
-Release 1.3 is release 1.2 with one function added by an ECO on the routed top: a record of framing breaks on the tile stream, in ``STATUS`` bit 3 and the new read-only register ``FRAMING_BREAKS`` at index 0x06, cleared by ``ERROR_CLEAR`` bit 1 ("Framing status" in :doc:`interface`). A host that never reads them sees release 1.2 at every port, but for two things: ``STATUS`` bit 3 is set after a framing break, and an access to index 0x06 takes the time of a core-domain access. Software that masked ``STATUS`` to bits 0 to 2 needs no change.
+Release 2.0 has release 1.3's function at every port, with the framing-break record (``STATUS`` bit 3, ``FRAMING_BREAKS`` at index 0x06, ``ERROR_CLEAR`` bit 1, "Framing status" in :doc:`interface`) now in the RTL of the top. Both levels were rebuilt from source, so every view is new, the GDS included. The pins are the contract: the outline, pins and pin shapes of both abstracts equal release 1.3's, and ``make handoff-check`` compares them with release 1.3's abstracts (``tests/fixtures/release_1_3``). The scan chains were stitched again by the flow, so a chip-level test program must take the chain lengths from the new netlists.
 
-The partition is untouched: its GDS, LEF, Liberty, netlist and SPEF are those of release 1.2. The top's pins, pin shapes, pin order and outline are frozen, so its LEF equals release 1.2's, and sign-off's frozen check and a diff of the two LEF files in ``make handoff-check`` show it. ``make handoff`` writes the ECO top's views into ``build/handoff_framing/``, with the same kinds, corners and modes as the table above and a copy of the partition's views, and ``make handoff-check`` reads them back as it reads release 1.2's.
-
-The ECO is an all-layer one. Release 1.2's base layers hold no spare cells, so the ECO places new cells in free rows of the top, next to the register port, the core registers and the dispatcher, and routes them on M2 to M7. No cell of release 1.2 moved or changed size, and the M8 and M9 straps with the V7 and V8 vias are as they were, so the chip's supply connection is unchanged. The cells that the new logic replaced were removed. The chip therefore needs the top's new GDS and all its other views, not only new masks above some metal. Eighteen flip-flops are new. They are scan flip-flops on chains 8 (17 of them) and 9 (one), which are now 3,023 and 3,008 long, so a chip-level test program must take those lengths from the ECO top's netlist. A later change made in the metal layers alone would need spare gates and flip-flops that some release puts into the base layers first, as ``eco/framing/README.rst`` describes.
+Both levels hold spare gates and scan flip-flops in clusters near their control logic ("Spare cells" in :doc:`spec`), listed in the two inventories of the hand-off. A later change that uses them can be made in the metal layers alone, M1 to M7 at the top and M1 to M5 in a partition with their vias. It reconnects spare inputs from their tie nets to the design's nets and routes the changed nets again, and the chip then needs new masks for those layers only, with the top's and the partition's new views. Such a change cannot add, move or resize a cell, change a cell's threshold flavour, add a register on another clock than its cluster's, add a clock gate or add a pin, and a change in a partition applies to all eight copies. A change beyond that needs a new base. The scripts of an all-layer ECO, as release 1.3 used, are in ``eco/``.
 
 Pins and edges
 --------------

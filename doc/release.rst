@@ -4,6 +4,8 @@ Releases
 Release 1.3
 -----------
 
+Release 1.3 rebuilds from its own commit, 9389de5, and the files and make targets named in this section are those of that commit. Main no longer holds the framing ECO's patch set (see release 2.0).
+
 Release 1.3 is release 1.2 with one function added by an ECO on the routed top: a record of framing breaks on the tile stream, in ``STATUS`` bit 3 and the read-only register ``FRAMING_BREAKS`` at index 0x06, which ``ERROR_CLEAR`` bit 1 clears ("Framing status" in :doc:`interface`). The dispatcher used to discard an incomplete tile without a trace, so the host could not tell that the front end had lost one. Every other register, every output beat, the batch cycles and the broadcast and chain latencies are those of release 1.2.
 
 Release 1.2's RTL, testbench, constraints and flow scripts are unchanged, and ``make`` still rebuilds its databases. The ECO is a patch to a copy of the sources and a scripted stage on a copy of the released top's routed database (``eco/framing/``, ``make eco-framing``). It has its own sign-off configuration, ``signoff/dms_top_framing.toml``, with the top's locked limits, a ``[frozen]`` table that starts from release 1.2's routed top, and goals for its size. The partition and its views are release 1.2's.

@@ -306,6 +306,16 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      - 3,933.8 (top cells)
      - :doc:`r29_release_1_3`
+   * - r30
+     - both
+     - release 2.0's base: the framing function folded into the source and spare cells designed in; the first top from the new RTL failed global route with 30 markers, and the spare checks failed on release 1.3's partition, on clusters with only clk flip-flops and on a register pushed 174 um from its cluster, each mended
+     - +39.5 / +15.1 (flow)
+     - 0
+     - +10.1 / +9.9 (flow)
+     - 5 markers (top)
+     - 0
+     -
+     - :doc:`r30_base_2_0_spares`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 

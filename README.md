@@ -88,15 +88,12 @@ The project needs the installed tools of the chip machine: the synthesis, layout
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command: model self-checks, unit benches, sign-off's lock, design, bench, mutant and coverage checks on both levels, sign-off's lock, design and bench checks on the framing ECO's patched copy, the partition's flow through global and detailed placement, the placed netlist's equivalence with the RTL, the early sign-off runs and the floorplan check |
+| `make check` | the test command: model self-checks, unit benches (the core registers' bench with its mutant among them), sign-off's lock, design, bench, mutant and coverage checks on both levels, the partition's flow through global and detailed placement, the placed netlist's equivalence with the RTL, the early sign-off runs, and the floorplan, scan and spare cell check of both placed levels |
 | `make synth-partition synth-top` | synthesis of both levels |
-| `make place-partition views-partition place-top` | floorplan, power grid, scan, placement and the partition's views for the top |
-| `make final-partition`, `make final-top` | clock tree, routing, hold repair on sign-off's parasitics of the routed layout, fill, GDS, extraction by sign-off's extractor, the final timing and the partition's views for the top |
-| `make signoff` | every level from the sources to GDS and the framing ECO on the routed top, the sign-off command on `dms_partition`, `dms_top` and `dms_top_framing`, the ECO's equivalence proof and bench comparison, and the project's own checks on the routed layouts and on the ECO top, flat timing among them (`make own-checks OWN_STAGE=final`, `make own-checks-framing`); `SIGNOFF_FLAGS=--record` records the figures of all three |
-| `make eco-framing` | the framing ECO of release 1.3: the frozen sources copied and patched into `build/eco/framing/src`, synthesized, and the ECO round, repair, fill, stream-out and final timing on a copy of release 1.2's routed top ([eco/framing/README.rst](eco/framing/README.rst)) |
-| `make eco-framing-equivalence`, `make eco-framing-compare` | the ECO top's final netlist proved equal to the patched RTL; release 1.2's bench on release 1.2's RTL and on the patched RTL with every port transfer traced and compared |
-| `make eco-framing-pictures` | pictures of the area that the ECO changed, before and after |
-| `make handoff` | every hand-off view of both levels into `build/handoff/`, and of the ECO top into `build/handoff_framing/`, with manifests, then `make handoff-check`, which reads each view back and checks that the ECO top's LEF equals release 1.2's |
+| `make place-partition views-partition place-top` | floorplan, power grid, scan, placement with the spare cells, and the partition's views for the top |
+| `make final-partition`, `make final-top` | clock tree, routing, hold repair on sign-off's parasitics of the routed layout, fill, GDS, extraction by sign-off's extractor, the final timing, the spare cell inventory and the partition's views for the top |
+| `make signoff` | both levels from the sources to GDS, the sign-off command on `dms_partition` and `dms_top`, and the project's own checks on the routed layouts, flat timing and the spare check among them (`make own-checks OWN_STAGE=final`); `SIGNOFF_FLAGS=--record` records the figures of both |
+| `make handoff` | every hand-off view of both levels, with the spare cell inventories, into `build/handoff/` with a manifest, then `make handoff-check`, which reads each view back and compares both abstracts' outline, pins and pin shapes with release 1.3's |
 | `make bus-plan BUS_PLAN_RUN=NAME` | the bus plan as built, measured on the routed top, into doc/bus_plan_as_built.rst |
 | `make timing-compare COMPARE_RUN=NAME` | the worst setup and hold paths of the flow and of sign-off side by side, into runs/timing_compare.txt |
 | `make power-sources` | writes the top's feed points into its sign-off configuration from the power stage |
@@ -104,7 +101,7 @@ The project needs the installed tools of the chip machine: the synthesis, layout
 | `python3 scripts/power_breakdown.py build/signoff/LEVEL` | the power of a level's last sign-off run by kind of cell and by unit; `scripts/clock_gating_share.py` gives the share of registers behind a clock gate from a netlist |
 | `make pin-slack` | the partition's pin-group slack and clock figures for the integration notes, from sign-off's reports of both levels and a timer session of each level at SS and FF. It fails on a missing or cut-short report, but a session file that lost lines and still ends in its closing line is not caught |
 | `make activity-trace` | the workload bench of both levels with a monitor bound into the RTL, which counts MAC operand, weight bus and SRAM pin toggles by whether the cycle's result is used, into tables under `build/activity/` |
-| `make pictures` | the layout pictures in runs/ |
-| `python3 model/gen_cases.py` | regenerates the test cases in tests/cases/ |
+| `make pictures` | the layout pictures in runs/, those of the spare cells among them |
+| `python3 model/gen_cases.py`, `python3 model/framing_cases.py` | regenerate the test cases in tests/cases/ |
 
 Each step reruns when the content of its inputs changes.
