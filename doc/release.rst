@@ -1,6 +1,80 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base for both levels. Its function at every port is release 1.3's, with the framing-break record now in the top's RTL instead of a patch on release 1.2's routed top, and both levels carry spare gates and flip-flops in their base layers, so that the next small change can be made in the metal layers alone ("Spare cells" in :doc:`spec`). Both levels went through the whole flow from the new source. The outline, pins and pin shapes of both abstracts equal release 1.3's, the limits in the lock and the goals in the sign-off configurations are unchanged, and release 1.3 itself rebuilds from its commit 9389de5.
+
+Release 2.0 is commit 8719a98, which holds the recorded figures of its own run r31. [R32]
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 (r23, r26, r27, r29)
+     - 2.0 (r31)
+   * - setup at SS, partition / top (sign-off)
+     - +27.5 / +11.6 ps
+     - +42.9 / +17.0 ps
+   * - hold at FF, partition / top (sign-off)
+     - +10.0 / +8.4 ps
+     - +8.8 / +9.6 ps
+   * - flat timing, setup at SS / hold at FF
+     - +10.8 / +8.3 ps
+     - +15.1 / +9.9 ps
+   * - static IR drop, partition / top / summed
+     - 0.156% / 0.749% / 0.905%
+     - 0.135% / 0.843% / 0.978%
+   * - power on the workload bench, TT, partition / top's own / strip
+     - 27.509 / 37.925 / 258.0 mW
+     - 27.539 / 38.2 (strip less eight partitions) / 258.5 mW
+   * - cell area, partition / top
+     - 3,766.8 / 3,933.8 um2
+     - 3,778.5 / 3,928.0 um2
+   * - cells synthesized, partition / top
+     - 20,468 / 13,082
+     - 20,468 / 13,070
+   * - standard cells placed and routed, partition / top
+     - 23,987 / 23,214
+     - 24,096 / 22,876
+   * - spares, partition: clusters, gates, flip-flops, ties
+     - none
+     - 6, 60, 12, 18
+   * - spares, top: clusters, gates, flip-flops, ties
+     - none
+     - 20, 400, 80 (68 on ``clk``, 12 on ``reg_clk``), 100
+   * - partition utilization with / without spares
+     - 53.9%
+     - 54.0% / 53.9%
+   * - batch cycles
+     - 61,635
+     - 61,635
+
+What changed since 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The framing ECO's RTL, model, design and bench patches are folded into ``rtl/``, ``model/``, ``designs/dms_top.json`` and ``tb/``, equal file by file to the patched copy of r29's build. The framing case folders are in ``tests/cases/`` with their generator ``model/framing_cases.py``.
+- The framing ECO is out of main's ``make signoff``, ``make handoff`` and CI. Its general scripts (cone plan, ECO round, locked repair, swept list, trace comparison) are in ``eco/``. ``signoff/dms_top_framing.toml`` stays, as the lock holds it, but main no longer builds the top that it names.
+- A ``spares`` stage after global placement puts the spare clusters by query, and the floorplan check, a spare check of each final layout, the scan checks, an inventory in the hand-off and pictures in ``runs/`` follow them. A third design review, of the spare plan alone, found 18 faults, and the fixes and open items are in :doc:`design_review`.
+- The top's global routes keep a tenth of M6 and M7 in reserve instead of a quarter. The first top from the new RTL overflowed one row of gcells on M6 at the spine's south edge over pair 0 (30 markers against release 1.2's one, r30). The partition's repair aims at 20 ps of setup instead of 0, after the spares' small change to its clock tree cost the chain outputs 10 ps (r30).
+- A unit bench of the core registers checks the break-wins rule (a break and an ``ERROR_CLEAR`` bit 1 in the same cycle leave the bit set and the count at 1), with a mutant in which the clear wins, in ``make unit``.
+- The own checks gain the four-state reset check on both final netlists and the spare check of both final layouts (15 in all). ``make handoff-check`` compares both abstracts' pins with release 1.3's instead of comparing the ECO top's LEF with release 1.2's.
+
+The summed IR drop is 0.073 points above release 1.3's, more than the 0.05 that the release allows without a cause. The partition's drop fell, and the top's worst point moved. Both releases' worst points are clock leaf buffers in a weight bank channel, where the grid has few straps: release 1.3's at (68.4, 59.1) on VSS, 0.746%, and release 2.0's at (68.5, 185.2) on VDD, 0.843%, a leaf buffer that the clock tree put at the far end of the north channel. The fix is to move such buffers onto the nearest strap, as the partition's clock stage does for its SRAM clock drivers. It was not made in this release, and the figure is within the limit of 2%. The partition's hold is 1.2 ps below release 1.3's, within the 5 ps allowed.
+
+What stays open in 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The IR drop fix above.
+- The spare mix has not been tried on a set of template fixes, no fault coverage counts the spares, and no ECO has been rehearsed on the 2.0 database (third design review, 2, 8 and 10). Power without the spares was not measured.
+- The four-state runs of ``backpressure``, ``partial``, ``framing`` and ``framing_count`` fail the lanes' overflow assertion on unknowns. r30 traced it to the SRAM model, whose never-written words read unknown in the partitions without a tile in a short batch, and not to the RTL. The model was left as it is.
+- The top's bench takes 47 s of simulation in sign-off (r31), over its aim of 40 s. No change outside the locked bench brings it under.
+- Release 1.2's registers run reads index 0x06 as an unused index and passes because the count is 0 there.
+- Four partition mutants survive at the top (21, 24, 26 and 103), as in release 1.2.
+- The partition's pin-slack figures in the integration notes are release 1.2's (r23) and were not measured again.
+- Crosstalk, the typical-only SRAM views and the remaining differences between the flow's timing and sign-off's stand as in release 1.2.
+
 Release 1.3
 -----------
 

@@ -477,21 +477,21 @@ Each cluster serves one clock, the one on which its flip-flops are clocked. The 
      - area (um2)
      - share of standard cells
    * - top
-     - 20 (16 on ``clk``, 4 on ``reg_clk``)
+     - 20 (17 on ``clk``, 3 on ``reg_clk``)
      - 400
      - 80
      - 100
      - 70.6
-     - 2.6% of 22,621
+     - 2.5% of 22,876
    * - partition
      - 6
      - 60
      - 12
      - 18
      - 10.9
-     - 0.4% of 24,015
+     - 0.4% of 24,096
 
-One reach takes 13 clusters at the top and 3 in a partition, and the counts above are what two reaches take. The top needs more because its control logic runs along the west block and the spine from the banks to pair 1, on two clocks. The partition's control logic is compact (about 120 by 30 um), so its spares come to well under the 1% that a spread over the whole partition would take. The partition's utilization is 54.0% with its spares and 53.9% without them.
+One reach takes 14 clusters at the top and 3 in a partition, and the counts above are what two reaches take. The top needs more because its control logic runs along the west block and the spine from the banks to pair 1, on two clocks. The partition's control logic is compact (about 120 by 30 um), so its spares come to well under the 1% that a spread over the whole partition would take. The partition's utilization is 54.0% with its spares and 53.9% without them (r31, cells and SRAMs over the outline).
 
 No cluster stands in a fence (the spine stations' and the port column's), in the spine's trunk repeater columns, across the partitions' spine pin groups or in the weight banks' channels at the top, nor over the spine pin group, the SRAM band or the pin channels' mouths in a partition. Registers inside a bank channel are reached from its mouth, where room allows one cluster, so they get one reach instead of two.
 
@@ -640,39 +640,39 @@ Targets
      - checked by
    * - core clock, setup
      - 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty
-     - partition +21.4 ps, top +24.5 ps, flat +16.6 ps (r11)
+     - partition +42.9 ps, top +17.0 ps, flat +15.1 ps (r31)
      - sign-off timing with extracted parasitics, and flat timing
    * - hold
      - at SS and FF (0.77 V, 0 C), 8 ps uncertainty
-     - partition +8.0 ps, top +5.7 ps, flat +10.0 ps, all at FF (r11)
+     - partition +8.8 ps, top +9.6 ps, flat +9.9 ps, all at FF (r31)
      - sign-off timing, and flat timing
    * - register port clock
      - 5 ns, asynchronous, crossings within 889 ps
-     - closed (r11)
+     - closed (r31)
      - sign-off timing and crossing check
    * - scan shift
      - 4 ns on every clock
-     - closed, every chain shifts (r11)
+     - closed, every chain shifts (r31)
      - sign-off timing, scan shift simulation through every chain
    * - port budgets
      - as above
-     - met (r11)
+     - met (r31)
      - sign-off port budgets and skew at port registers
    * - threshold voltage mix
      - SLVT at most 25% of cells at each level
-     - partition 7.6%, top 7.3%, routed (r11)
+     - partition 10.2%, top 2.8%, routed (r31)
      - cell count of the routed layouts
    * - cells
      - partition 52,000, top's own 28,000
-     - 20,306 and 12,982 synthesized (r11), against 26,000 and 14,000 planned
+     - 20,468 and 13,070 synthesized (r31), against 26,000 and 14,000 planned
      - synthesis
    * - partition utilization
      - 53%, fixed at RTL freeze
-     - 53.7% routed (r10, r11)
+     - 54.0% routed, 53.9% without the spare cells (r31)
      - floorplan check
    * - channels between partitions
      - at most 10 um
-     - 9.936 um (r10)
+     - 9.936 um (r31)
      - floorplan check
    * - weight broadcast
      - at most 6 cycles, the same in all eight
@@ -684,15 +684,19 @@ Targets
      - latency testbench
    * - throughput
      - ``bench_batch_cycles`` at most 80,000
-     - 61,635 at 24 lanes (r11)
+     - 61,635 at 24 lanes (r31)
      - sustained workload in the testbench
    * - static IR drop
      - 2% per rail, 1.7% top and 0.3% partition
-     - partition 0.123%, top 1.370%, summed 1.493% (r11)
+     - partition 0.135%, top 0.843%, summed 0.978% (r31)
      - sign-off power grid check
    * - routing layers
      - partition M1 to M5, top M1 to M7, power M8 and M9
-     - as limited (r11)
+     - as limited (r31)
      - floorplan check and sign-off
+   * - spare cell reach
+     - within 40 um of every control register, 20 gates and 4 flip-flops of its clock at the top, 10 and 2 in a partition
+     - at least 40 and 6 at the top, 20 and 4 in a partition (r31)
+     - floorplan check and spare check of the final layouts
 
 Each result names the run that measured it, and the records of those runs are kept in ``runs/``. Crosstalk has no target and is not analysed (see "Crosstalk" in :doc:`integration`).

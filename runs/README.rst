@@ -316,11 +316,21 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      -
      - :doc:`r30_base_2_0_spares`
+   * - r31
+     - both
+     - release 2.0's recorded run: make signoff with --record of 5c71b47, SIGNOFF PASS for dms_partition and dms_top, own checks 15 of 15
+     - +42.9 / +17.0
+     - 0
+     - +8.8 / +9.6
+     - 5 markers (top)
+     - 0
+     - 3,778.5 / 3,928.0 (cells)
+     - :doc:`r31_release_2_0_record`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, for ``dms_partition``, ``dms_top`` and the ECO top ``dms_top_framing`` (r26 and r27), ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each release level's last recorded whole run (r23), and ``dms_top_framing_signoff.txt`` those of the ECO top's run in release 1.3's plain ``make signoff`` (r29).
+``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, for ``dms_partition`` and ``dms_top`` of release 2.0 (r31). Release 1.3's ECO top ``dms_top_framing`` has its rows at commit 9389de5. ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each level's recorded whole run (r31), and ``dms_top_framing_signoff.txt`` those of the ECO top's run in release 1.3's plain ``make signoff`` (r29).
 
-The pictures ``dms_partition_placed.png``, ``dms_top_placed.png`` and ``dms_top_routed.png`` are generated: ``make pictures`` draws them from the placed DEFs and the top's final DEF and reduces them for this folder. The pictures in this folder are of the release 1.2 layouts, r23.
+The pictures ``dms_partition_placed.png``, ``dms_top_placed.png``, ``dms_top_routed.png``, ``dms_partition_spares.png`` and ``dms_top_spares.png`` are generated: ``make pictures`` draws them from the placed DEFs and the final DEFs and reduces them for this folder. They are of the release 2.0 layouts, r31. The spare pictures draw the macros, the partitions and the highlighted spare cells; the top's other cells are too small to show at that size.
 
 ``timing_compare.txt`` is generated too, by ``make timing-compare COMPARE_RUN=r23``. It lists the worst setup and hold paths of both levels as the layout flow's parasitics and sign-off's give them, side by side in the same timer, with sign-off's own figures and the worst hold paths of flat timing.

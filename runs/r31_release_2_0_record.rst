@@ -33,3 +33,21 @@ The record check is not applicable in a recording run. ``dms_partition_signoff.t
      - 20,468 / 13,070
 
 The partition's hold is 1.2 ps below release 1.3's, within the 5 ps that the release allows without a fix. The top's bench took 47 s of simulation in this run, over sign-off's aim of 40 s, as in release 1.3.
+
+The own checks then passed in the same build, 15 of 15:
+
+.. code-block:: text
+
+   PASS spare_reach: 304 control registers, the least served finds 20 gates and 4 flip-flops of its clock within 40.0 um (needs 10 and 2), 0 short
+   PASS spare_reach: 5505 control registers, the least served finds 40 gates and 6 flip-flops of its clock within 40.0 um (needs 20 and 4), 0 short
+   PASS slvt_share dms_partition: 2454 of 24069 cells, 10.2%, limit 25%
+   PASS slvt_share dms_top: 624 of 22613 cells, 2.8%, limit 25%
+   PASS utilization dms_partition: 54.0% (cells 3849 um2, macros 4213 um2, outline 14928 um2), target 53% +- 2
+   PASS ir_drop: dms_partition 0.135% + dms_top 0.843% = 0.978%, limit 2%
+   PASS flat_timing func slow setup: WNS 15.1 ps, TNS 0.0 ps (parasitics from SPEF, propagated clocks)
+   PASS flat_timing func fast hold: WNS 9.9 ps, TNS 0.0 ps (parasitics from SPEF, propagated clocks)
+   15 passed, 0 failed
+
+The summed IR drop is 0.073 points above release 1.3's 0.905%. The partition's fell from 0.156% to 0.135%, and the top's rose from 0.749% to 0.843%. Sign-off's ``ir`` check gives the worst point of each rail. In release 1.3 it was VSS at the clock leaf buffer ``clkbuf_leaf_4_clk`` at (68.4, 59.1), in the south bank channel, and now it is VDD at ``clkbuf_leaf_52_clk`` at (68.5, 185.2), at the far end of the north bank channel. The grid in the channels has few straps, and the new tree put a leaf buffer, which draws much of the clock's current, far from them. No spare stands in a channel. Moving the leaf buffers in the bank channels onto the nearest strap, as the partition's clock stage does for its SRAM clock drivers, would mend it. That change was not made for this release, and the figure stays within the limit of 2%.
+
+Sign-off's mutants at the top caught 27 of 30 and 19 of 20. The survivors are the four partition mutants of release 1.2 (21, 24, 26 and 103).

@@ -2,24 +2,31 @@
 
 shaoyang-dms is the neural demosaic engine of a camera ISP. It runs a small U-Net over 32 x 32 raw Bayer tiles and returns the 16 x 16 centre of each tile as 10-bit RGB. The design is a strip in ASAP7 at a 1.125 GHz core clock: eight mirrored hardened partitions (`dms_partition`, 24 int8 MAC lanes and seven SRAMs each) stand in two rows on a central spine, and the top level (`dms_top`) at the west end holds the tile dispatcher, the layer sequencer with four weight banks, the output merge and the register port.
 
-![The routed strip: the west block with the four weight banks, the spine with its eastbound trunk and the eight partitions, drawn as their abstracts](runs/dms_top_routed.png)
-
 The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec.rst)), the ports and registers ([doc/interface.rst](doc/interface.rst)), the arithmetic ([doc/network.rst](doc/network.rst)), the bus plan, the integration notes, the design review and the release note ([doc/release.rst](doc/release.rst)). Runs and their records are in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.3 adds a record of framing breaks on the tile stream (`STATUS` bit 3, `FRAMING_BREAKS` at index 0x06, cleared by `ERROR_CLEAR` bit 1) as an ECO on release 1.2's routed top, with the partition untouched. Release 1.3 is commit 9389de5. One plain `make signoff` of it, with no flags, from a fresh clone into an empty build folder gave SIGNOFF PASS for `dms_partition`, `dms_top` and the ECO top `dms_top_framing`, each with sign-off's record check comparing and its goals met, and every own check passed (run r29, 10,718 s). `make handoff` from the same build wrote and read back the views of both tops, and the ECO top's LEF equals 1.2's. The ECO top's recorded figures are those of its whole sign-off run r26, with the strip's power recorded again in r27; its IR drop is that of r29's whole run. The ECO is an all-layer one, since release 1.2 holds no spare cells: it kept the top's ports, pins, outline and M8/M9 straps, so its LEF equals 1.2's, and moved and resized no cell of 1.2, but it placed 558 new cells in free rows, swept 305, routed 2,011 nets again, hung 18 new flip-flops on existing clock leaf nets and linked them into scan chains 8 and 9. [eco/framing/README.rst](eco/framing/README.rst) describes the ECO and [doc/release.rst](doc/release.rst) what it did not keep frozen and why.
+Release 2.0 is a new base for both levels. Its function at the ports is release 1.3's, with the record of framing breaks on the tile stream (`STATUS` bit 3, `FRAMING_BREAKS` at index 0x06, cleared by `ERROR_CLEAR` bit 1) now in the top's RTL, and both levels hold spare gates and scan flip-flops in their base layers, so that the next small change can be made in the metal layers alone. A flow stage puts them in clusters where the control logic was placed: every control register finds at least 20 gates and 4 flip-flops on its own clock within 40 um at the top, and 10 gates and 2 flip-flops in a partition ("Spare cells" in [doc/spec.rst](doc/spec.rst)). Both levels were rebuilt from source, and their abstracts keep release 1.3's outline, pins and pin shapes. Release 2.0 is commit 8719a98, which holds the recorded figures of its run r31. [R32]
 
-| figure | 1.2 (r23, r24) | 1.3 (r26, r27, r29) |
+![The top's final layout with its 580 spare cells highlighted, near the register port, the core registers and the merge](runs/dms_top_spares.png)
+
+| figure | 1.3 (r26, r27, r29) | 2.0 (r31) |
 | --- | --- | --- |
-| setup at SS, partition / top (sign-off) | +27.5 / +10.3 ps | +27.5 / +11.6 ps |
-| hold at FF, partition / top (sign-off) | +10.0 / +9.5 ps | +10.0 / +8.4 ps |
-| flat timing, setup at SS / hold at FF | +12.9 / +9.4 ps | +10.8 / +8.3 ps |
-| static IR drop, top / summed | 0.746% / 0.902% | 0.749% / 0.905% |
-| power, workload bench, TT, top's own / strip | 37.885 / 258.0 mW | 37.925 / 258.0 mW |
-| top cell area | 3,908.5 um2 | 3,933.8 um2 |
-| ECO: cells added / removed / moved, nets rerouted | | 558 / 305 / 0, 2,011 |
+| setup at SS, partition / top (sign-off) | +27.5 / +11.6 ps | +42.9 / +17.0 ps |
+| hold at FF, partition / top (sign-off) | +10.0 / +8.4 ps | +8.8 / +9.6 ps |
+| flat timing, setup at SS / hold at FF | +10.8 / +8.3 ps | +15.1 / +9.9 ps |
+| static IR drop, top / summed | 0.749% / 0.905% | 0.843% / 0.978% |
+| power, workload bench, TT, partition / strip | 27.5 / 258.0 mW | 27.5 / 258.5 mW |
+| cell area, partition / top | 3,766.8 / 3,933.8 um2 | 3,778.5 / 3,928.0 um2 |
+| cells synthesized, partition / top | 20,468 / 13,082 | 20,468 / 13,070 |
+| cells placed and routed, partition / top | 23,987 / 23,214 | 24,096 / 22,876 |
+| spares, partition: clusters / gates / flip-flops / ties | none | 6 / 60 / 12 / 18 |
+| spares, top: clusters / gates / flip-flops / ties | none | 20 / 400 / 80 / 100 |
 | batch cycles | 61,635 | 61,635 |
+
+The summed IR drop rose by 0.073 points: the top's worst point is a clock leaf buffer at the far end of the north bank channel, where the grid has few straps. Moving such buffers onto a strap would mend it, and is not done in this release. [doc/release.rst](doc/release.rst) lists what changed and what stays open.
+
+Release 1.3 is commit 9389de5 and rebuilds from it: it added the framing record as an all-layer ECO on release 1.2's routed top (run r29). Main no longer holds that ECO's patch set; the general ECO scripts are in [eco/](eco/README.rst).
 
 Release 1.2 is commit 4b9afa7, which holds the recorded figures of run r23. One plain `make signoff`, with no flags, from a fresh clone of that commit into an empty build folder gave SIGNOFF PASS at both levels, sign-off's record check and both power goals included, and every own check and flat timing passed (run r24, 5,321 s); `make handoff` from the same build wrote the 26 hand-off views and read each one back. It is a power recovery with the function unchanged: every SRAM is clocked through a gate on its own enable, which takes the strip from 438.5 to 258.0 mW on the workload bench. The sign-off configurations hold power goals beside the locked limits, at most 395 mW for the strip and 30 mW for a partition. [doc/release.rst](doc/release.rst) gives what changed since 1.1 and what stays open. The figures below are those of r23, which r24 reproduced.
 
@@ -52,25 +59,25 @@ Power on the workload bench at the typical corner, from sign-off's power check, 
 
 r20 broke the power down and found the cause: the SRAMs' Liberty charges every clock edge, and the enables are high in 0.3 to 6.6% of the cycles. r21 traced the cycles whose results are not used on the RTL, r22 gated the SRAM clocks and measured the step, and r23 is the whole run.
 
-RTL freeze was declared at commit 1f22a00. The RTL has changed once since, in 3ecb7d8, where the three SRAM wrappers gained their clock gates. The outline was fixed at RTL freeze from 53% utilization inside the partitions: a partition of 170.64 x 87.48 um and a strip of 832.464 x 208.44 um.
+RTL freeze was declared at commit 1f22a00. The RTL has changed twice since: in 3ecb7d8, where the three SRAM wrappers gained their clock gates, and in b155934, where release 1.3's framing record was folded into the top for release 2.0. The outline was fixed at RTL freeze from 53% utilization inside the partitions: a partition of 170.64 x 87.48 um and a strip of 832.464 x 208.44 um.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps | partition +27.5 ps, top +11.6 ps (sign-off); flat +10.8 ps | r23, r26 |
-| hold, FF corner | 0 ps | partition +10.0 ps, top +8.4 ps (sign-off); flat +8.3 ps | r23, r26 |
+| core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps | partition +42.9 ps, top +17.0 ps (sign-off); flat +15.1 ps | r31 |
+| hold, FF corner | 0 ps | partition +8.8 ps, top +9.6 ps (sign-off); flat +9.9 ps | r31 |
 | batch of eight tiles | at most 80,000 cycles | 61,635 cycles | bench `+test=workload`, r23 |
 | weight broadcast, bank to every lane weight register | at most 6 cycles, same in all eight | 5 cycles, same in all eight | latency bench, r23 |
 | result chain, farthest tile to the output port register | at most 7 cycles | 5 cycles | latency bench, r23 |
-| SLVT share of cells | at most 25% at each level | partition 8.6%, top 2.7% (routed) | r23, r26 |
+| SLVT share of cells | at most 25% at each level | partition 10.2%, top 2.8% (routed) | r31 |
 | channels between partitions | at most 10 um | 9.936 um | r23 |
-| partition utilization | 53% | 53.9% (cells and SRAMs over the outline, routed) | r23 |
+| partition utilization | 53% | 54.0% with the spares, 53.9% without (cells and SRAMs over the outline, routed) | r31 |
 | outline | about 4:1, die area goals 14,930 and 173,530 um2 | 832.464 x 208.44 um, 3.99:1; 14,928 and 173,519 um2 | r23 |
-| static IR drop | 2% in all, 0.3% in a partition | partition 0.156%, top 0.749%, summed 0.905% (sign-off, own check) | r23, r29 |
-| cells in a partition | 52,000, and about 20,300 planned (26,000 at first) | 20,468 synthesized | r23 |
-| top cells of its own | 28,000, and about 13,000 planned (14,000 at first) | 13,082 synthesized (13,066 in release 1.2) | r26 |
-| cells in the strip | about 175,400 planned (222,000 at first) and 60 SRAMs | 176,810 synthesized and 60 SRAMs | r23 |
-| power at the typical corner | 334 to 434 mW planned; goals of at most 395 mW for the strip and 30 mW for a partition | 258.0 mW on the workload bench, 27.5 mW a partition (estimate) | r23, r27 |
-| flat timing with extracted parasitics | both levels, both modes, SS and FF | passes: setup +10.8 ps (func, SS), hold +8.3 ps (FF) | r26 |
+| static IR drop | 2% in all, 0.3% in a partition | partition 0.135%, top 0.843%, summed 0.978% (sign-off, own check) | r31 |
+| cells in a partition | 52,000, and about 20,300 planned (26,000 at first) | 20,468 synthesized | r31 |
+| top cells of its own | 28,000, and about 13,000 planned (14,000 at first) | 13,070 synthesized | r31 |
+| cells in the strip | about 175,400 planned (222,000 at first) and 60 SRAMs | 176,814 synthesized and 60 SRAMs | r31 |
+| power at the typical corner | 334 to 434 mW planned; goals of at most 395 mW for the strip and 30 mW for a partition | 258.5 mW on the workload bench, 27.5 mW a partition (estimate) | r31 |
+| flat timing with extracted parasitics | both levels, both modes, SS and FF | passes: setup +15.1 ps (func, SS), hold +9.9 ps (FF) | r31 |
 
 The plan's cell estimate was high. A partition synthesized to 20,306 standard cells at RTL freeze against 26,000, and the top to 12,982 of its own against 14,000, so the strip held about 175,400 cells against 222,000, with the 60 SRAMs as planned. The planned size is now about 20,300 cells a partition and 175,400 for the strip. With the SRAM clock gates of release 1.2 the counts are 20,468 and 13,066. In a partition the difference lies in the logic and the buffers, and its cells are fewer but larger than the plan's 0.13 um2 each. The top's estimate held about 1,000 spine repeaters that the layout adds after synthesis (1,040 planned trunk repeaters now). "Cell counts" in the specification compares them by kind.
 
