@@ -6,7 +6,16 @@ Release 2.0
 
 Release 2.0 is a new base for both levels. Its function at every port is release 1.3's, with the framing-break record now in the top's RTL instead of a patch on release 1.2's routed top, and both levels carry spare gates and flip-flops in their base layers, so that the next small change can be made in the metal layers alone ("Spare cells" in :doc:`spec`). Both levels went through the whole flow from the new source. The outline, pins and pin shapes of both abstracts equal release 1.3's, the limits in the lock and the goals in the sign-off configurations are unchanged, and release 1.3 itself rebuilds from its commit 9389de5.
 
-Release 2.0 is commit 8719a98, which holds the recorded figures of its own run r31. [R32]
+Release 2.0 is commit 8719a98, which holds the recorded figures of its own run r31. One plain ``make signoff`` of that commit, with no flags, from a fresh clone into an empty build folder ran for 5,835 s and exited 0 (run r32). It rebuilt both levels, whose final DEFs equal r31's byte for byte, and gave SIGNOFF PASS at both levels with the record check comparing and the goals met, and every own check passed. ``make handoff`` from the same build wrote the 28 hand-off files, the spare inventories among them, and read each one back, both abstracts' pins equal to release 1.3's:
+
+.. code-block:: text
+
+   SIGNOFF PASS dms_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   15 passed, 0 failed
+   PASS lef_pins dms_partition: outline FOREIGN dms_partition 0 0 ; CLASS BLOCK ; SIZE 170.64 BY 87.48 ;, 353 pins and 2117 pin shapes equal to the reference; obstructions equal
+   PASS lef_pins dms_top: outline FOREIGN dms_top 0 0 ; CLASS BLOCK ; SIZE 832.464 BY 208.44 ;, 240 pins and 4388 pin shapes equal to the reference; obstructions equal
+   7 passed, 0 failed
 
 .. list-table::
    :header-rows: 1

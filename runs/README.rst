@@ -326,6 +326,16 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      - 3,778.5 / 3,928.0 (cells)
      - :doc:`r31_release_2_0_record`
+   * - r32
+     - both
+     - release 2.0: plain make signoff of 8719a98 from a clean clone, 5,835 s, exit 0: SIGNOFF PASS for dms_partition and dms_top with the record check, own checks 15 of 15; make handoff 7 of 7, both abstracts' pins equal to release 1.3's
+     - +42.9 / +17.0
+     - 0
+     - +8.8 / +9.6
+     - 5 markers (top)
+     - 0
+     - 3,778.5 / 3,928.0 (cells)
+     - :doc:`r32_release_2_0`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 

@@ -6,7 +6,7 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 ## Status
 
-Release 2.0 is a new base for both levels. Its function at the ports is release 1.3's, with the record of framing breaks on the tile stream (`STATUS` bit 3, `FRAMING_BREAKS` at index 0x06, cleared by `ERROR_CLEAR` bit 1) now in the top's RTL, and both levels hold spare gates and scan flip-flops in their base layers, so that the next small change can be made in the metal layers alone. A flow stage puts them in clusters where the control logic was placed: every control register finds at least 20 gates and 4 flip-flops on its own clock within 40 um at the top, and 10 gates and 2 flip-flops in a partition ("Spare cells" in [doc/spec.rst](doc/spec.rst)). Both levels were rebuilt from source, and their abstracts keep release 1.3's outline, pins and pin shapes. Release 2.0 is commit 8719a98, which holds the recorded figures of its run r31. [R32]
+Release 2.0 is a new base for both levels. Its function at the ports is release 1.3's, with the record of framing breaks on the tile stream (`STATUS` bit 3, `FRAMING_BREAKS` at index 0x06, cleared by `ERROR_CLEAR` bit 1) now in the top's RTL, and both levels hold spare gates and scan flip-flops in their base layers, so that the next small change can be made in the metal layers alone. A flow stage puts them in clusters where the control logic was placed: every control register finds at least 20 gates and 4 flip-flops on its own clock within 40 um at the top, and 10 gates and 2 flip-flops in a partition ("Spare cells" in [doc/spec.rst](doc/spec.rst)). Both levels were rebuilt from source, and their abstracts keep release 1.3's outline, pins and pin shapes. Release 2.0 is commit 8719a98, which holds the recorded figures of its run r31. One plain `make signoff` of it, with no flags, from a fresh clone into an empty build folder gave SIGNOFF PASS for `dms_partition` and `dms_top`, each with sign-off's record check comparing and its goals met, and every own check passed (run r32, 5,835 s); `make handoff` from the same build wrote and read back every view and both spare inventories, with both abstracts' pins equal to release 1.3's.
 
 ![The top's final layout with its 580 spare cells highlighted, near the register port, the core registers and the merge](runs/dms_top_spares.png)
 
