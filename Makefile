@@ -69,6 +69,7 @@ include flow/handoff.mk
 include scripts/activity.mk
 include scripts/bus_plan.mk
 include scripts/timing_compare.mk
+include eco/batch/eco.mk
 
 .PHONY: all synth-partition synth-top equivalence-partition equivalence-placed early early-partition early-top \
         signoff-design check

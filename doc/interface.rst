@@ -200,12 +200,12 @@ Registers in the core domain are reached through a crossing into ``clk``. An acc
      - ``STATUS``
      - read
      - core
-     - bit 0 busy, bit 1 error, bit 2 run, bit 3 framing (added in release 1.3), bits 31:16 batches completed since reset, modulo 65536
+     - bit 0 busy, bit 1 error, bit 2 run, bit 3 framing (added in release 1.3), bit 4 count wrapped (added in release 2.1), bits 31:16 batches completed since the last core reset or count clear, modulo 65536
    * - 0x03
      - ``ERROR_CLEAR``
      - write
      - core
-     - a write with bit 0 at 1 clears the error bit, and with bit 1 at 1 (added in release 1.3) the framing bit and ``FRAMING_BREAKS``
+     - a write with bit 0 at 1 clears the error bit, with bit 1 at 1 (added in release 1.3) the framing bit and ``FRAMING_BREAKS``, and with bit 2 at 1 (added in release 2.1) the batch count and the count-wrapped bit
    * - 0x04
      - ``BANK_WRITE``
      - write
@@ -261,6 +261,41 @@ The count is kept in ``clk`` cycles. The break is counted in the cycle after the
      - the same as once, but that a break between the two is cleared as well
 
 Apart from this record, release 1.3 behaves exactly as release 1.2 at every port. An access to index 0x06 is now carried out in the core, so it takes the time of a core-domain access rather than the 2 cycles of release 1.2's unused index.
+
+Batch count clear and wrap
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 lets the host restart the batch count, ``STATUS`` bits 31:16, without a core reset, and tell when it has wrapped. It is made as a metal-only ECO on the release 2.0 layout. A write of ``ERROR_CLEAR`` with bit 2 at 1 sets the batch count to 0. The count-wrapped bit, ``STATUS`` bit 4, is set when a completed batch takes the count from 0xFFFF to 0, and stays set until a write of ``ERROR_CLEAR`` with bit 2 at 1 or a core reset. Bits 0, 1 and 2 of ``ERROR_CLEAR`` act independently: any combination of them in one write clears what each clears, and nothing else.
+
+A batch is counted in the cycle in which it completes, the cycle in which busy falls, and the clear acts in the cycle in which the core carries out the ``ERROR_CLEAR`` write. The cases that can meet are these:
+
+.. list-table:: Meeting cases of the batch count (added in release 2.1)
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a completion and a bit 2 clear in the same ``clk`` cycle
+     - the clear acts first and the completion counts: the count ends at 1 and the wrapped bit at 0
+   * - a completion when the count is 0xFFFF
+     - the count becomes 0 and the wrapped bit 1
+   * - a completion at 0xFFFF and a bit 2 clear in the same cycle
+     - the count ends at 1 and the wrapped bit at 0, as for any completion meeting a clear
+   * - a completion and a ``STATUS`` read in the same cycle
+     - the read returns the count and the wrapped bit as they stood before that completion
+   * - further completions after a wrap
+     - the count goes on from 0 and the wrapped bit stays at 1
+   * - ``ERROR_CLEAR`` with bit 2 alone
+     - clears the count and the wrapped bit only
+   * - ``ERROR_CLEAR`` with bits 0, 1 and 2 in any combination
+     - each bit at 1 clears what it clears alone; a write with all three at 0 changes nothing
+   * - a core reset
+     - clears the count and the wrapped bit, as before
+   * - a register-domain reset alone
+     - leaves the count and the wrapped bit as they are
+   * - a clear carried out twice, after a reset in the middle of its crossing
+     - the same as once, but that a completion between the two is cleared as well
+
+Apart from this, release 2.1 behaves exactly as release 2.0 at every port and register: ``STATUS`` bits 15:5 still read 0, and an ``ERROR_CLEAR`` write with bit 2 at 0 does what it did.
 
 The run bit lets batches start. When it is cleared the batch in flight finishes, and busy then falls. Busy is 1 from the start of a batch to the end of its last layer. A ``BANK_WRITE`` or ``BANK_READ`` while busy is acknowledged, changes neither the banks nor the staging word, and sets the error bit, which stays set until ``ERROR_CLEAR``. Every core-domain access has the same effect if it is carried out twice, which a reset in the middle of a crossing can cause.
 
@@ -364,9 +399,9 @@ Each reset passes through a two-stage synchronizer in its own domain, with no as
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - 2 synchronizer stages and the front end's state
 
-A core reset clears the dispatcher, the sequencer, the merge and every partition's control, and clears the run bit, the error bit, the batch count and, from release 1.3, the framing bit and ``FRAMING_BREAKS``. The banks and the SRAMs inside the partitions keep their contents. The engine then hunts for ``raw_first``, and an output frame in flight is cut off without ``rgb_last``. A core-domain access that is in flight when a core reset arrives is acknowledged once the reset ends. It was carried out either before the reset, which then clears what it set in the core's registers, or after it, and the host cannot tell which. After a core reset the host should therefore write ``CONTROL`` again. A ``BANK_WRITE`` in flight has written its word in either case, because the banks are not reset.
+A core reset clears the dispatcher, the sequencer, the merge and every partition's control, and clears the run bit, the error bit, the batch count and, from release 1.3, the framing bit and ``FRAMING_BREAKS``, and from release 2.1 the count-wrapped bit. The banks and the SRAMs inside the partitions keep their contents. The engine then hunts for ``raw_first``, and an output frame in flight is cut off without ``rgb_last``. A core-domain access that is in flight when a core reset arrives is acknowledged once the reset ends. It was carried out either before the reset, which then clears what it set in the core's registers, or after it, and the host cannot tell which. After a core reset the host should therefore write ``CONTROL`` again. A ``BANK_WRITE`` in flight has written its word in either case, because the banks are not reset.
 
-A register-domain reset alone clears the front end and drops ``reg_ack``. It leaves every core-domain register, the framing bit and ``FRAMING_BREAKS`` among them. The staging word and the payload of a crossing are not reset, so a crossing in flight completes in the core with its old data or not at all. The host must restart its access after the reset.
+A register-domain reset alone clears the front end and drops ``reg_ack``. It leaves every core-domain register, the framing bit, ``FRAMING_BREAKS``, the batch count and the count-wrapped bit among them. The staging word and the payload of a crossing are not reset, so a crossing in flight completes in the core with its old data or not at all. The host must restart its access after the reset.
 
 In scan mode (``test_mode`` at 1) the synchronizers are bypassed, and each reset pin acts directly on its domain's registers.
 
