@@ -24,6 +24,21 @@ if {![info exists ::failures]} {
   }
 }
 
+# After a metal-only ECO, SPARES_USED names a file of the spares that it connected. Those must
+# be connected in full, and only the others count as tied and within reach.
+set used {}
+set used_file [flow_setting SPARES_USED ""]
+if {$used_file ne ""} {
+  set stream [open $used_file]
+  set used [lsort [split [string trim [read $stream]]]]
+  close $stream
+  if {[llength $used] == 0} {
+    error "check: $used_file names no spare"
+  }
+}
+set used_found {}
+set used_open {}
+
 set plan [dict create]
 foreach {master count} [concat $::spare_gates $::spare_flops] {
   dict incr plan $master [expr {$count * $::spare_clusters}]
@@ -46,6 +61,28 @@ foreach inst [[block] getInsts] {
     continue
   }
   dict incr found $master
+  if {[lsearch -exact -sorted $used [$inst getName]] >= 0} {
+    lappend used_found [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend used_open "[$inst getName]/$pin"
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::spare_tie} {
+          if {!([string match SDF* $master] && $pin in {SE SI})} {
+            lappend used_open "[$inst getName]/$pin"
+          }
+        }
+      }
+    }
+    continue
+  }
   if {[string match SDF* $master]} {
     lappend spare_flop_centres [concat $centre [spare_clock_port $inst]]
   } else {
@@ -100,6 +137,12 @@ verdict spare_count [expr {[llength $wrong] == 0 && $total > 0 && $ties > 0}] \
   "$total spares of [dict size $found] kinds and $ties ties in $::spare_clusters clusters, off the plan: [lrange $wrong 0 4]"
 verdict spare_ties [expr {[llength $untied] == 0 && [llength $driving] == 0 && $total > 0}] \
   "[llength $untied] inputs not tied or clocked [lrange $untied 0 2], [llength $driving] outputs connected [lrange $driving 0 2]"
+
+if {$used_file ne ""} {
+  set missing [llength [lmap name $used {expr {$name in $used_found ? [continue] : $name}}]]
+  verdict spare_used [expr {$missing == 0 && [llength $used_open] == 0}] \
+    "[llength $used_found] of [llength $used] used spares found, [llength $used_open] of their pins tied or open [lrange $used_open 0 2]; the scan pins of a used flip-flop stay tied"
+}
 
 lassign $::spare_need need_gates need_flops
 set registers [spare_control_registers]

@@ -12,6 +12,8 @@ PARTITION_CHECK_DEF ?= $(BUILD)/dms_partition/$(OWN_STAGE)/dms_partition.def
 TOP_CHECK_DEF ?= $(BUILD)/dms_top/$(OWN_STAGE)/dms_top.def
 PARTITION_CHAIN_REPORT ?= $(BUILD)/dms_partition/global/chains.rpt
 TOP_CHAIN_REPORT ?= $(BUILD)/dms_top/global/chains.rpt
+# After a metal-only ECO, the spares that it connected, whose flip-flops are outside scan
+SCAN_USED_SPARES ?=
 PARTITION_CHECK_LEF ?= $(PARTITION_VIEWS)/dms_partition.lef
 
 # Reports of the whole sign-off runs of both levels
@@ -99,7 +101,7 @@ check-scan-dms_top:
 	@$(call cell_models,$(OWN_CHECKS)/scan/dms_top/cells.v,$(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
 	@python3 scripts/scan_chains.py --top dms_top --netlist $(TOP_CHECK_NETLIST) --netlist $(PARTITION_CHECK_NETLIST) \
 	  --block dms_partition --report $(TOP_CHAIN_REPORT) --report $(PARTITION_CHAIN_REPORT) \
-	  -o $(OWN_CHECKS)/scan/dms_top/scan_chains.svh
+	  $(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES)) -o $(OWN_CHECKS)/scan/dms_top/scan_chains.svh
 	@printf '%s\n' $(OWN_CHECKS)/scan/dms_top/cells.v $(PARTITION_MACRO_MODELS) $(TOP_MACRO_MODELS) \
 	  $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST) tb/scan/dms_scan_shifter.sv tb/scan/dms_top_scan_tb.sv \
 	  > $(OWN_CHECKS)/scan/dms_top/files.f

@@ -106,7 +106,7 @@ class Tracer:
                 raise ChainError(f'chain {number} ends open at {instance.name}')
 
 
-def trace_module(module, blocks):
+def trace_module(module, blocks, functional=()):
     tracer = Tracer(module, blocks)
     inputs = module.bits('scan_in')
     outputs = module.bits('scan_out')
@@ -126,7 +126,15 @@ def trace_module(module, blocks):
              if is_scan_flop(instance.master) and instance.name not in on_chains and not instance.name.startswith('spare_')]
     if stray:
         raise ChainError(f'{module.name}: {len(stray)} scan flops on no chain, for example {stray[0]}')
+    # A spare flip-flop that an ECO connected keeps its scan pins tied, so it is a functional
+    # register outside every chain
+    used = [name for name in spares if name in functional]
+    missing = sorted(set(functional) - set(spares))
+    if missing:
+        raise ChainError(f'{module.name}: {missing[0]} is named as a used spare flip-flop but is none')
     print(f'{module.name}: {len(spares)} spare flip-flops, none on a chain')
+    for name in used:
+        print(f'{module.name}: {name} is a used spare, a functional flip-flop outside scan')
     return chains
 
 
@@ -167,6 +175,8 @@ def main():
     parser.add_argument('--block', action='append', default=[], help='hardened block inside the top, traced first')
     parser.add_argument('--report', action='append', required=True, help='chains.rpt of the top, then of each block')
     parser.add_argument('-o', '--output', required=True, help='chain table for the testbench')
+    parser.add_argument('--used-spares', help="file of the spares that an ECO connected, one a line; its flip-flops "
+                        "are the top's functional registers outside scan")
     arguments = parser.parse_args()
 
     try:
@@ -180,7 +190,15 @@ def main():
             blocks[name] = check_against_report(trace_module(modules[name], {}), report, name)
         if arguments.top not in modules:
             raise ChainError(f'no module {arguments.top} in the netlists')
-        chains = check_against_report(trace_module(modules[arguments.top], blocks), arguments.report[0],
+        functional = []
+        if arguments.used_spares:
+            names = open(arguments.used_spares).read().split()
+            if not names:
+                raise ChainError(f'{arguments.used_spares} names no spare')
+            top_instances = {instance.name: instance for instance in modules[arguments.top].instances} \
+                if arguments.top in modules else {}
+            functional = [name for name in names if name in top_instances and is_scan_flop(top_instances[name].master)]
+        chains = check_against_report(trace_module(modules[arguments.top], blocks, functional), arguments.report[0],
                                       arguments.top)
     except (ChainError, netlist.NetlistError, OSError) as error:
         print(f'FAIL scan_chains: {error}')
