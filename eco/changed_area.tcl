@@ -1,6 +1,7 @@
 # Picture of the area that the ECO changed, drawn by the open tool from a DEF, with the signal
 # routes and the listed cells highlighted: the new cells after the ECO, or the swept ones in the
-# release's DEF, drawn over the area that the first picture wrote.
+# release's DEF, drawn over the area that the first picture wrote. ECO_NETS may name a file of
+# nets to highlight as well, such as those whose wires a metal-only ECO changes.
 source [file join $::env(FLOW_ROOT) flow lib common.tcl]
 
 read_physical_views
@@ -62,6 +63,15 @@ proc draw_area {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   foreach inst $::found {
     gui::highlight_inst [$inst getName] 0
+  }
+  if {[info exists ::env(ECO_NETS)] && $::env(ECO_NETS) ne ""} {
+    set channel [open $::env(ECO_NETS)]
+    foreach name [split [string trim [read $channel]]] {
+      if {[[block] findNet $name] ne "NULL"} {
+        gui::highlight_net $name 1
+      }
+    }
+    close $channel
   }
   save_image -area $::area -width 1200 $::env(ECO_IMAGE)
 }
