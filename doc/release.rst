@@ -64,7 +64,7 @@ What changed since 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The framing ECO's RTL, model, design and bench patches are folded into ``rtl/``, ``model/``, ``designs/dms_top.json`` and ``tb/``, equal file by file to the patched copy of r29's build. The framing case folders are in ``tests/cases/`` with their generator ``model/framing_cases.py``.
-- The framing ECO is out of main's ``make signoff``, ``make handoff`` and CI. Its general scripts (cone plan, ECO round, locked repair, swept list, trace comparison) are in ``eco/``. ``signoff/dms_top_framing.toml`` stays, as the lock holds it, but main no longer builds the top that it names.
+- The framing ECO is out of main's ``make signoff``, ``make handoff`` and CI. Its general scripts (cone plan, ECO round, locked repair, swept list, trace comparison) are in ``eco/``. ``signoff/dms_top_framing.toml`` stayed in release 2.0 on the belief that the lock holds it. It does not: the lock holds the two limits files and the bench, and ``signoff lock`` passes without the file. Release 2.1 removes it, since it names build results that main no longer makes; release 1.3 rebuilds from 9389de5 with it.
 - A ``spares`` stage after global placement puts the spare clusters by query, and the floorplan check, a spare check of each final layout, the scan checks, an inventory in the hand-off and pictures in ``runs/`` follow them. A third design review, of the spare plan alone, found 18 faults, and the fixes and open items are in :doc:`design_review`.
 - The top's global routes keep a tenth of M6 and M7 in reserve instead of a quarter. The first top from the new RTL overflowed one row of gcells on M6 at the spine's south edge over pair 0 (30 markers against release 1.2's one, r30). The partition's repair aims at 20 ps of setup instead of 0, after the spares' small change to its clock tree cost the chain outputs 10 ps (r30).
 - A unit bench of the core registers checks the break-wins rule (a break and an ``ERROR_CLEAR`` bit 1 in the same cycle leave the bit set and the count at 1), with a mutant in which the clear wins, in ``make unit``.

@@ -1,13 +1,14 @@
-# Sign-off of the top after the framing ECO: release 1.2's routed top with the framing-break
-# status bit and count, on the same partition views and the same limits
+# Sign-off of the top after release 2.1's metal-only ECO: release 2.0's routed top with the batch
+# count clear and wrap made from its spare cells, on the same partition views and the same limits
 include = "signoff/dms_top.limits.toml"
-design = "build/eco/framing/src/designs/dms_top.json"
+name = "dms_top_batch"
+design = "build/eco/batch/src/designs/dms_top.json"
 patience = 2
 
 [files]
-synth = "build/eco/framing/synth/dms_top.v"
-def = "build/eco/framing/final/dms_top.def"
-gds = "build/eco/framing/final/dms_top.gds"
+synth = "build/eco/batch/synth/dms_top.v"
+def = "build/eco/batch/final/dms_top.def"
+gds = "build/eco/batch/final/dms_top.gds"
 
 [[mode]]
 name = "func"
@@ -20,16 +21,16 @@ sdc = ["constraints/dms_top.sdc"]
 # Weight banks, with the project's model (a write replaces the word)
 [[macro]]
 name = "fakeram7_256x256"
-model = ["build/eco/framing/src/rtl/models/fakeram7_256x256.sv"]
+model = ["build/eco/batch/src/rtl/models/fakeram7_256x256.sv"]
 
 # The partition's SRAMs
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco/framing/src/rtl/models/fakeram_256x64.sv"]
+model = ["build/eco/batch/src/rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["build/eco/framing/src/rtl/models/fakeram7_256x32.sv"]
+model = ["build/eco/batch/src/rtl/models/fakeram7_256x32.sv"]
 
 # The hardened partition, with the views of its own layout
 [[macro]]
@@ -78,86 +79,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement; the RTL ties the scan outputs low"
 
-# What the ECO keeps from release 1.2's routed top. Ports, pin shapes, pin order and the outline
-# are the integrator's contract. No start cell moves: new cells go into free rows with every
-# start cell locked. The M8 and M9 power straps and the V7 and V8 via arrays that join them to
-# the grid hold, since the router's signal layers end at M7.
-[frozen]
-start = "build/dms_top/final/dms_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "an all-layer ECO on release 1.2's routed top: the patch's cones are copied in and the cones they replace are swept"
-# The swept cells: gates of the release whose only loads were the changed points, and the
-# layout's buffers among them. The list is generated: 'make eco-framing-except' writes it from
-# the ECO stage's swept.txt (eco/framing/frozen_except.py), and 'make signoff' stops if they differ.
-except = [
-  "_15621_", "_15623_", "_15635_", "_16978_", "_17141_", "_17142_", "_17143_", "_17144_",
-  "_17146_", "_17147_", "_17148_", "_17149_", "_17150_", "_17151_", "_17152_", "_17153_",
-  "_17154_", "_17155_", "_17156_", "_17157_", "_17158_", "_17159_", "_17160_", "_17161_",
-  "_17162_", "_17163_", "_17164_", "_17165_", "_17166_", "_17167_", "_17168_", "_17169_",
-  "_17170_", "_17171_", "_17172_", "_17173_", "_17174_", "_17672_", "_17673_", "_17674_",
-  "_17675_", "_17676_", "_17677_", "_17678_", "_17679_", "_17680_", "_17681_", "_17682_",
-  "_17683_", "_17684_", "_17685_", "_18059_", "_18060_", "_18061_", "_18062_", "_18063_",
-  "_18064_", "_18065_", "_18066_", "_18067_", "_18068_", "_18069_", "_18070_", "_18071_",
-  "_18072_", "_18073_", "_18074_", "_18075_", "_18076_", "_18077_", "_18078_", "_18079_",
-  "_18080_", "_18081_", "_18082_", "_18083_", "_18084_", "_18085_", "_18086_", "_18087_",
-  "_18088_", "_18089_", "_18090_", "_18091_", "_18092_", "_18093_", "_18094_", "_18095_",
-  "_18096_", "_18097_", "_18098_", "_18099_", "_18100_", "_18101_", "_18102_", "_18103_",
-  "_18104_", "_18105_", "_18106_", "_18107_", "_18108_", "_18109_", "_18110_", "_18111_",
-  "_18112_", "_18113_", "_18114_", "_18115_", "_18116_", "_18117_", "_18118_", "_18119_",
-  "_18120_", "_18121_", "_18122_", "_18123_", "_18124_", "_18125_", "_18126_", "_18127_",
-  "_18128_", "_18129_", "_18130_", "_18131_", "_18132_", "_18133_", "_18134_", "_18135_",
-  "_18136_", "_18137_", "_18138_", "_18139_", "_18140_", "_18141_", "_18142_", "_18143_",
-  "_18144_", "_18145_", "_18146_", "_18147_", "_18148_", "_18149_", "_18150_", "_18151_",
-  "_18152_", "_18153_", "_18154_", "_18155_", "_18156_", "_18157_", "_18158_", "_18159_",
-  "_18160_", "_18161_", "_18162_", "_18163_", "_18164_", "_18165_", "_18166_", "_18167_",
-  "_18168_", "_18169_", "_18170_", "_18171_", "_18172_", "_18173_", "_18174_", "_18175_",
-  "_18176_", "_18177_", "_18178_", "_18179_", "_18180_", "_18181_", "_18182_", "_18183_",
-  "_18184_", "_18185_", "_18186_", "_18187_", "_18188_", "_18189_", "_18190_", "_18191_",
-  "_18192_", "_18193_", "_18194_", "_18195_", "_18196_", "_18197_", "_18198_", "_18199_",
-  "_18200_", "_18201_", "_18202_", "_18203_", "_18204_", "_18205_", "_18206_", "_18207_",
-  "_18208_", "_18209_", "_18210_", "_18211_", "_18212_", "_18213_", "_18214_", "_18215_",
-  "_18216_", "_18217_", "_18218_", "_18219_", "_18220_", "_18221_", "_18222_", "_18223_",
-  "_18224_", "_18225_", "_18226_", "_18227_", "_18228_", "_18229_", "_18230_", "_18231_",
-  "_18232_", "_18233_", "_18234_", "_18235_", "_18236_", "_18237_", "_18238_", "_18239_",
-  "_18240_", "_18241_", "_18242_", "_18243_", "_18244_", "_18245_", "_18246_", "_18247_",
-  "_18248_", "_18249_", "_18250_", "_18251_", "_18252_", "_18253_", "_18254_", "_18255_",
-  "_18256_", "_18257_", "_18258_", "_18259_", "_18260_", "_18261_", "_18262_", "_18263_",
-  "_18264_", "_18265_", "_18266_", "_18267_", "_18268_", "_18269_", "_18270_", "_18271_",
-  "_18272_", "_18273_", "_18274_", "_18275_", "_18276_", "_18277_", "_20616_", "_20617_",
-  "_20618_", "_20750_", "_20751_", "_20752_", "_20753_", "_20754_", "_20755_", "_20756_",
-  "_21158_", "_21195_", "_21196_", "_21197_", "_21198_", "hold10434", "rebuffer2005", "rebuffer4129",
-  "rebuffer4226", "rebuffer4247", "rebuffer4248", "rebuffer4249", "rebuffer4563", "rebuffer4569", "rebuffer4570", "rebuffer4572",
-  "rebuffer4573", "rebuffer4574", "rebuffer4575", "rebuffer4576", "rebuffer4577", "rebuffer4578", "rebuffer4579", "rebuffer4580",
-  "rebuffer4581",
-]
+# Workload power of the strip, 10% below release 1.0's 438.8 mW, as for release 2.0
+[[goal]]
+figure = "power_mw"
+max = 395
 
-# Targets of the ECO. The patch is 556 cells (538 cone cells and 18 flip-flops, cones.txt).
-# No start cell moves or is resized
+# A metal-only change: no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# The patch's 556 cells and a tenth more for the repair's buffers
 [[goal]]
-figure = "cells_added"
-max = 612
+figure = "cells_resized"
+max = 0
 
-# At most the release's cones of the 84 changed points (433 cells in its synthesis)
-[[goal]]
-figure = "cells_removed"
-max = 433
-
-# Five nets a patch cell: a new cell meets about three nets, and the router redraws some neighbours
+# The cone plan (eco/batch/plan.rst) gives 37 nets whose wires change: 14 new, 16 of the release's
+# signal nets and 7 tie nets. The margin is 0, since the router sees every other net as fixed
+# wiring and can change no other.
 [[goal]]
 figure = "nets_rerouted"
-max = 2780
+max = 37
 
-
-# Workload power of the strip, the goal of release 1.2
-[[goal]]
-figure = "power_mw"
-max = 395
+# What the ECO keeps from release 2.0's routed top. Ports, pin shapes, pin order and the outline
+# are the integrator's contract; the base layers and every cell's place are the masks already
+# made; the clock tree is kept, since the spare flip-flops' clock pins are on their leaf nets
+# from release 2.0 on. The held layers are everything from V5 up: the ECO's wires are routed on
+# M2 to M5 with every other net held as fixed wiring. V9 and Pad carry nothing in this design.
+[frozen]
+start = "build/dms_top/final/dms_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = []
+reason = "release 2.1's metal-only ECO on release 2.0's routed top: spare gates and one spare flip-flop are connected, and only wires on M1 to M5 and vias V1 to V4 change"
 
 # Supply fed at the bump array: a 40 um grid of bumps, the nets in a checkerboard. Each bump lands on the
 # M9 straps of its net under a 16 um pad, given as three points along each strap: the pad's middle and ends.
