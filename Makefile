@@ -131,6 +131,8 @@ unit:
 	$(MAKE) -C tests/unit/partition all BUILD=$(CURDIR)/$(BUILD)/unit/partition
 	BUILD_DIR=$(BUILD)/unit/top tests/unit/top/run.sh
 	BUILD_DIR=$(BUILD)/unit/core_registers SIMULATOR_BUILD="$(SIMULATOR_BUILD)" tests/unit/top/core_registers.sh
+	$(MAKE) eco-batch-src
+	BUILD_DIR=$(BUILD)/unit/sequencer_count SIMULATOR_BUILD="$(SIMULATOR_BUILD)" eco/batch/unit/run.sh $(ECO_BATCH_SRC)
 
 # The partition's flow through global and detailed placement
 flow-partition: $(BUILD)/dms_partition/place/dms_partition.odb

@@ -267,7 +267,7 @@ Batch count clear and wrap
 
 Release 2.1 lets the host restart the batch count, ``STATUS`` bits 31:16, without a core reset, and tell when it has wrapped. It is made as a metal-only ECO on the release 2.0 layout. A write of ``ERROR_CLEAR`` with bit 2 at 1 sets the batch count to 0. The count-wrapped bit, ``STATUS`` bit 4, is set when a completed batch takes the count from 0xFFFF to 0, and stays set until a write of ``ERROR_CLEAR`` with bit 2 at 1 or a core reset. Bits 0, 1 and 2 of ``ERROR_CLEAR`` act independently: any combination of them in one write clears what each clears, and nothing else.
 
-A batch is counted in the cycle in which it completes, the cycle in which busy falls, and the clear acts in the cycle in which the core carries out the ``ERROR_CLEAR`` write. The cases that can meet are these:
+A completed batch is counted at the rising ``clk`` edge at which busy falls, and the clear acts at the edge that ends the cycle in which the core carries out the ``ERROR_CLEAR`` write. A completion and a clear in the same cycle are the two at the same edge. The cases that can meet are these:
 
 .. list-table:: Meeting cases of the batch count (added in release 2.1)
    :header-rows: 1
@@ -290,6 +290,8 @@ A batch is counted in the cycle in which it completes, the cycle in which busy f
      - each bit at 1 clears what it clears alone; a write with all three at 0 changes nothing
    * - a core reset
      - clears the count and the wrapped bit, as before
+   * - a core reset meeting a completion or a clear
+     - the reset wins: the count ends at 0 and the wrapped bit at 0
    * - a register-domain reset alone
      - leaves the count and the wrapped bit as they are
    * - a clear carried out twice, after a reset in the middle of its crossing

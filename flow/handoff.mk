@@ -9,6 +9,12 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODEL_CORNERS := slow typical fast
 HANDOFF_SHIFT_MODEL_CORNERS := slow fast
 
+# The top after the batch ECO, in a folder beside the release's: the release's manifest would
+# take a folder inside its own for an unlisted file. Release 2.0's partition views are copied in
+# beside the ECO top's, so that the folder is a whole hand-off and reads back as one.
+HANDOFF_BATCH := $(BUILD)/handoff_batch
+HANDOFF_BATCH_BUILD := $(BUILD)/eco/batch
+
 .PHONY: handoff handoff-check
 
 # Copies of the final stage's GDS and parasitics and of the partition's views
@@ -103,12 +109,47 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --stage final $(notdir $(HANDOFF_FROM_FINAL)) \
 	  --stage views $(notdir $(HANDOFF_FROM_VIEWS)) --stage handoff $(notdir $(HANDOFF_WRITTEN)) -o $@
 
-handoff: final-partition final-top $(HANDOFF)/manifest.tsv
+# The top after the batch ECO: its own views from the ECO's final layout, and copies of the
+# partition's views from the release's folder
+HANDOFF_BATCH_FROM_FINAL := $(HANDOFF_BATCH)/dms_top.gds $(HANDOFF_BATCH)/dms_top_spares.csv
+$(eval $(call handoff_copy,$(HANDOFF_BATCH_BUILD)/final/dms_top_spares.csv,$(HANDOFF_BATCH_BUILD)/final/dms_top_spares.csv,$(HANDOFF_BATCH)))
+$(eval $(call handoff_copy,$(HANDOFF_BATCH_BUILD)/final/dms_top.gds,$(HANDOFF_BATCH_BUILD)/final/dms_top.gds,$(HANDOFF_BATCH)))
+$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_copy,$(HANDOFF_BATCH_BUILD)/final/dms_top_$(corner).spef,$(HANDOFF_BATCH_BUILD)/final/dms_top_slow.spef,$(HANDOFF_BATCH))) \
+  $(eval HANDOFF_BATCH_FROM_FINAL += $(HANDOFF_BATCH)/dms_top_$(corner).spef))
+
+HANDOFF_BATCH_FROM_RELEASE :=
+$(foreach file,$(filter $(HANDOFF)/dms_partition%,$(HANDOFF_FROM_FINAL) $(HANDOFF_FROM_VIEWS) $(HANDOFF_WRITTEN)), \
+  $(eval $(call handoff_copy,$(file),$(file),$(HANDOFF_BATCH))) \
+  $(eval HANDOFF_BATCH_FROM_RELEASE += $(HANDOFF_BATCH)/$(notdir $(file))))
+
+HANDOFF_BATCH_WRITTEN := $(HANDOFF_BATCH)/dms_top.v $(HANDOFF_BATCH)/dms_top_pg.v $(HANDOFF_BATCH)/dms_top.lef
+$(HANDOFF_BATCH_WRITTEN) &: $(HANDOFF_BATCH_BUILD)/final/dms_top.odb $(call handoff_inputs,dms_top)
+	$(call handoff_session,dms_top,netlist,netlist,,$(HANDOFF_BATCH_WRITTEN),$(HANDOFF_BATCH_BUILD),$(HANDOFF_BATCH))
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,dms_top,$(mode),$(HANDOFF_BATCH_BUILD),$(HANDOFF_BATCH),HANDOFF_BATCH_WRITTEN)))
+
+$(HANDOFF_BATCH_BUILD)/handoff/dms_top_%_undriven.sdc: $(HANDOFF_BATCH)/dms_top_%.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_model,$(corner),func,dms_top_$(corner).lib,$(HANDOFF_BATCH_BUILD),$(HANDOFF_BATCH),HANDOFF_BATCH_WRITTEN)))
+$(foreach corner,$(HANDOFF_SHIFT_MODEL_CORNERS),$(eval $(call handoff_model,$(corner),shift,dms_top_shift_$(corner).lib,$(HANDOFF_BATCH_BUILD),$(HANDOFF_BATCH),HANDOFF_BATCH_WRITTEN)))
+
+HANDOFF_BATCH_FILES := $(HANDOFF_BATCH_FROM_FINAL) $(HANDOFF_BATCH_FROM_RELEASE) $(HANDOFF_BATCH_WRITTEN)
+
+$(HANDOFF_BATCH)/manifest.tsv: $(HANDOFF_BATCH_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF_BATCH) --stage final $(notdir $(HANDOFF_BATCH_FROM_FINAL)) \
+	  --stage release $(notdir $(HANDOFF_BATCH_FROM_RELEASE)) --stage handoff $(notdir $(HANDOFF_BATCH_WRITTEN)) -o $@
+
+handoff: final-partition final-top eco-batch $(HANDOFF)/manifest.tsv $(HANDOFF_BATCH)/manifest.tsv
 	$(MAKE) --no-print-directory handoff-check
 
-# Read-back of the views as their users read them. HANDOFF_CHECKED may name
-# another folder of views.
+# Read-back of the views as their users read them, the release's and then the
+# batch ECO's. HANDOFF_CHECKED and HANDOFF_BATCH_CHECKED may name other
+# folders of views.
 HANDOFF_CHECKED ?= $(HANDOFF)
+HANDOFF_BATCH_CHECKED ?= $(HANDOFF_BATCH)
 HANDOFF_CHECK_WORK := $(BUILD)/handoff_check
 HANDOFF_PYTHON ?= $(PYTHON_EXE)
 
@@ -126,12 +167,13 @@ HANDOFF_MODEL_TOLERANCE := 2
 
 HANDOFF_CHECK_STEPS := handoff-check-manifest handoff-check-pins handoff-check-sdc handoff-check-layout \
   handoff-check-timing handoff-check-supply handoff-check-model
+HANDOFF_BATCH_CHECK_STEPS := $(HANDOFF_CHECK_STEPS:handoff-check-%=handoff-check-batch-%) handoff-check-batch-lef
 
-.PHONY: $(HANDOFF_CHECK_STEPS)
+.PHONY: $(HANDOFF_CHECK_STEPS) $(HANDOFF_BATCH_CHECK_STEPS)
 
 handoff-check:
 	@passed=0; failed=0; \
-	for step in $(HANDOFF_CHECK_STEPS); do \
+	for step in $(HANDOFF_CHECK_STEPS) $(HANDOFF_BATCH_CHECK_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
@@ -222,3 +264,28 @@ handoff-check-model:
 	$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_model_check,$(corner),func,dms_top_$(corner).lib,$(HANDOFF_MODEL_PORTS))) \
 	$(foreach corner,$(HANDOFF_SHIFT_MODEL_CORNERS),$(call handoff_model_check,$(corner),shift,dms_top_shift_$(corner).lib,$(HANDOFF_SHIFT_MODEL_PORTS))) \
 	test $$failed -eq 0
+
+# The same read-back of the batch ECO's folder
+# $(call handoff_check_batch,STEP)
+define handoff_check_batch
+$(1:handoff-check-%=handoff-check-batch-%):
+	@$$(MAKE) --no-print-directory $(1) HANDOFF_CHECKED=$$(HANDOFF_BATCH_CHECKED) HANDOFF_CHECK_WORK=$$(HANDOFF_CHECK_WORK)/batch
+endef
+$(foreach step,$(HANDOFF_CHECK_STEPS),$(eval $(call handoff_check_batch,$(step))))
+
+# Pins and outline are frozen by the ECO, so the abstract of its top must equal the release's
+handoff-check-batch-lef:
+	@mkdir -p $(HANDOFF_CHECK_WORK)/batch
+	@for lef in $(HANDOFF_CHECKED)/dms_top.lef $(HANDOFF_BATCH_CHECKED)/dms_top.lef; do \
+	  if [ ! -s $$lef ]; then echo "FAIL handoff_batch_lef: missing $$lef"; exit 1; fi; \
+	done
+	@diff $(HANDOFF_CHECKED)/dms_top.lef $(HANDOFF_BATCH_CHECKED)/dms_top.lef > $(HANDOFF_CHECK_WORK)/batch/dms_top_lef.diff; \
+	status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  head -n 20 $(HANDOFF_CHECK_WORK)/batch/dms_top_lef.diff; \
+	  echo "FAIL handoff_batch_lef: $(HANDOFF_BATCH_CHECKED)/dms_top.lef differs from $(HANDOFF_CHECKED)/dms_top.lef" \
+	    "in $$(grep -c '^[<>]' $(HANDOFF_CHECK_WORK)/batch/dms_top_lef.diff) lines, see $(HANDOFF_CHECK_WORK)/batch/dms_top_lef.diff"; \
+	  exit 1; \
+	fi; \
+	echo "PASS handoff_batch_lef: $(HANDOFF_BATCH_CHECKED)/dms_top.lef equals $(HANDOFF_CHECKED)/dms_top.lef" \
+	  "($$(wc -l < $(HANDOFF_CHECKED)/dms_top.lef) lines)"
