@@ -1,0 +1,69 @@
+Batch count ECO
+===============
+
+This folder turns release 2.0's routed top into release 2.1's by a metal-only ECO. It adds the batch count clear and the count-wrapped bit ("Batch count clear and wrap" in :doc:`../../doc/interface`): a write of ``ERROR_CLEAR`` with bit 2 at 1 sets the batch count to 0, and ``STATUS`` bit 4 tells that the count has passed from 0xFFFF to 0. The change is made from the spare cells that release 2.0 carries in its base layers, so no cell is added, removed, moved or resized, and only wires and vias from M1 to M5 change. Release 2.0's RTL, testbench, model, constraints and flow stay as they are, and ``make`` still rebuilds release 2.0.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``rtl.patch``
+     - the RTL change: the clear decode in the core registers, the count and its wrapped bit in the sequencer, ``STATUS`` bit 4
+   * - ``model.patch``, ``tb.patch``, ``design.patch``, ``tb/``
+     - the reference model, the testbench runs and the bench list of the patched copy (see ``TESTS.rst``)
+   * - ``unit/``
+     - the unit bench of the changed sequencer, with its mutants
+   * - ``cone.txt``
+     - the change written as spare gates on release 2.0's netlist, and the pins it moves
+   * - ``plan.py``, ``plan.rst``
+     - the cone plan: which spare serves each gate, the moved pins, the tapped nets and the nets whose wires change; ``plan.rst`` is generated and committed
+   * - ``route.tcl``, ``splice.py``
+     - the routing of the planned nets in a scratch copy, and their splice into release 2.0's DEF
+   * - ``final.tcl``
+     - the ECO top read back from the spliced DEF, checked and saved
+   * - ``eco.mk``
+     - the make rules, included by the Makefile
+
+The change as gates
+-------------------
+
+We wrote the patched RTL first and then the same logic by hand as gates on release 2.0's netlist, taking the nets that synthesis had already made wherever they carry a term we need. The equivalence proof of sign-off then compares the ECO's netlist with the patched RTL synthesized afresh.
+
+- **Clear decode.** The clear is an ``ERROR_CLEAR`` write carried out in the core: state ``EXECUTE``, a write, index 3, data bit 2. Release 2.0 has the terms "not an EXECUTE write" (the framing clear's decode), the held index bits in both polarities and the held data bit 2, but no decode of index 3 without data bit 1. Five gates make the clear and its inverse.
+- **Count bits 1 to 15.** Each bit's next-state gate takes the core reset as a synchronous reset term, from one of three buffered reset nets. The 17 reset pins of these gates move to two new nets that are also asserted by the clear (``reset_n_clear`` and ``reset_clear``), so the clear sets the bits to 0 whatever the completion does.
+- **Count bit 0.** Its next state is ``count0 XOR completion``. Its two inputs that carry ``count0`` move to ``count0 AND NOT clear`` and to the NAND of that with the completion, so under a clear bit 0 takes the completion and the count ends at 1. The carry chain keeps the true ``count0``. A first version gated the chain's input as well, and the clear then reached bit 15 through the whole ripple chain and missed setup by 8.7 ps (r33). Bits 1 to 15 are held at 0 by the clear anyway, so the chain need not see it.
+- **Wrapped bit.** A spare flip-flop on the leaf net of count bit 15 holds it. Its next state is ``(wrapped OR wrap) AND NOT (reset OR clear)``, one AOI gate, where ``wrap`` is the carry into bit 15 with bit 15 set, taken from the chain's existing nets. A clear in the cycle of a wrap therefore leaves the bit at 0.
+- **STATUS bit 4.** An AO22 adds ``EXECUTE read of STATUS AND wrapped`` to the next-state logic of result word bit 4, whose terms were 0 for a ``STATUS`` read until now. The select term already exists for the count bits of ``STATUS``.
+
+Thirteen gates and one flip-flop serve, of the 400 gates and 80 flip-flops that the top holds.
+
+Choice of spares
+----------------
+
+``plan.py`` gives each gate the free spare of its kind nearest to the centre of its connections: the drivers of its inputs, the pins it takes over and the spares chosen for its neighbours. A later choice moves the centre of an earlier one, so the choice is made again with every gate's last place until it settles. The flip-flop must be a spare on ``clk``. The result is in ``plan.rst``: clusters 12, 19 and 02, all within 16 um of their connections' centres. Clusters 12 and 02 are register-port clusters, whose gates serve any clock.
+
+Routing
+-------
+
+Every other net must keep its wires exactly, and the router moves neighbours to make way and reroutes nets whose wires lie above its top layer. ``route.tcl`` therefore works on a scratch copy of release 2.0's DEF. It makes the plan's pin edits there, turns every net that is not to be rerouted into special wiring with the same shapes and vias, which the router treats as fixed, and routes the planned nets globally and in detail on M2 to M5. ``splice.py`` then takes only the planned nets' entries from the scratch copy into release 2.0's DEF, and keeps every other line of it, so the ECO's DEF differs from the release's in those nets alone. ``final.tcl`` reads the spliced DEF back, checks the wiring for opens and the whole top for the router's rule violations, and writes the database, netlist and constraints. The DEF is then extracted, timed and streamed out as the release's top.
+
+The 37 nets whose wires change are given in advance by the plan: 14 new nets, 16 of the release's signal nets that gain or lose pins, and 7 tie nets that lose spare inputs.
+
+Timing
+------
+
+Metal allows three means: the route, the choice of spare and a spare buffer on a path that misses hold. The first route met setup at every end but one, the clear through the carry chain, and the cone was changed as above instead. The final ECO top meets setup by 14.7 ps and hold by 10.1 ps in the flow's timing on sign-off's parasitics (release 2.0: 15.1 and 9.9), so no spare buffer was needed.
+
+What is kept
+------------
+
+The sign-off configuration ``signoff/dms_top_batch.toml`` keeps ports, pin shapes, pin order, outline, base layers and the clock tree of release 2.0's routed top, and every layer from V5 up. Its goals allow no added, removed, moved or resized cell, and at most the plan's 37 rerouted nets.
+
+Scan
+----
+
+The flip-flop that holds the wrapped bit keeps its scan input and scan enable tied low, as every spare has them, so it is on no chain. It is the design's only functional register outside scan. Its stuck-at faults, and those of the thirteen gates around it, cannot be shifted in or out. They are seen only through ``STATUS`` bit 4 and the count, that is by a functional pattern that clears the count and reads it back, and the fault coverage of the scan patterns falls by the faults of these cells.
