@@ -72,7 +72,7 @@ include scripts/timing_compare.mk
 include eco/batch/eco.mk
 
 .PHONY: all synth-partition synth-top equivalence-partition equivalence-placed early early-partition early-top \
-        signoff-design check
+        signoff-design signoff-design-batch check
 
 # Synthesis
 synth-partition: $(PARTITION_NETLIST)
@@ -121,6 +121,10 @@ signoff-design:
 	signoff run signoff/dms_partition.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/dms_partition.design
 	signoff run signoff/dms_top.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/dms_top.design
 
+# The patched copy of release 2.1's sources: its bench on the patched RTL
+signoff-design-batch: eco-batch-src
+	signoff run signoff/dms_top_batch.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/dms_top_batch.design
+
 # Reference model self-checks and the unit benches of both levels
 model-check:
 	python3 model/dms_model.py check
@@ -133,6 +137,7 @@ unit:
 	BUILD_DIR=$(BUILD)/unit/core_registers SIMULATOR_BUILD="$(SIMULATOR_BUILD)" tests/unit/top/core_registers.sh
 	$(MAKE) eco-batch-src
 	BUILD_DIR=$(BUILD)/unit/sequencer_count SIMULATOR_BUILD="$(SIMULATOR_BUILD)" eco/batch/unit/run.sh $(ECO_BATCH_SRC)
+	tests/cases/gds_layers/run.sh
 
 # The partition's flow through global and detailed placement
 flow-partition: $(BUILD)/dms_partition/place/dms_partition.odb
@@ -148,6 +153,10 @@ signoff: final-partition
 	python3 scripts/power_sources.py --check $(BUILD)/dms_top/power/bumps.txt signoff/dms_top.toml
 	signoff run signoff/dms_top.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks OWN_STAGE=final
+	$(MAKE) eco-batch
+	python3 scripts/power_sources.py --check $(BUILD)/dms_top/power/bumps.txt signoff/dms_top_batch.toml
+	signoff run signoff/dms_top_batch.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks-batch
 
 # The top's feed points in its sign-off configuration, from the power stage
 power-sources: $(BUILD)/dms_top/power/dms_top.odb
@@ -164,7 +173,7 @@ pictures: images $(BUILD)/dms_top/dms_top_routed.png $(BUILD)/dms_partition/dms_
 .PHONY: model-check unit flow-partition pictures handoff signoff power-sources
 
 # What CI runs on every landing. Each step prints its own verdict, and the last line counts them.
-CHECK_STEPS := model-check unit signoff-design flow-partition equivalence-placed early check-floorplan-dms_partition \
+CHECK_STEPS := model-check unit signoff-design signoff-design-batch flow-partition equivalence-placed early check-floorplan-dms_partition \
   check-floorplan-dms_top
 
 check:

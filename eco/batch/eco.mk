@@ -117,7 +117,27 @@ $(ECO_BATCH)/final/dms_top.gds: $(ECO_BATCH)/final/dms_top.odb $(PARTITION_OWN_G
 	strm2gds --no-timestamps $(@D)/partial.gds $@
 	rm $(@D)/partial.gds
 
-eco-batch: eco-batch-src eco-batch-synth $(ECO_BATCH)/final/dms_top.gds $(ECO_BATCH)/final/timing_extracted.rpt
+# Slack and load slew of every net that the ECO made, at both corners
+$(ECO_BATCH)/final/eco_paths.txt: $(ECO_BATCH)/final/dms_top_slow.spef eco/batch/paths.tcl
+	for corner in slow fast; do \
+	  $(ECO_BATCH_ENV) FLOW_CORNER=$$corner $(OPENROAD_EXE) -exit eco/batch/paths.tcl > $(@D)/eco_paths_$$corner.log 2>&1 \
+	    || { tail -n 30 $(@D)/eco_paths_$$corner.log; exit 1; }; \
+	done
+	{ echo "# slow corner"; cat $(@D)/eco_paths_slow.txt; echo "# fast corner"; cat $(@D)/eco_paths_fast.txt; } > $@
+
+# The inventory after the ECO: every spare with the net that a used one now drives, and what each
+# control register still finds within reach
+$(ECO_BATCH)/final/dms_top_spares.csv: $(ECO_BATCH)/final/dms_top.odb $(ECO_BATCH)/edits.txt scripts/spare_inventory.py
+	python3 scripts/spare_inventory.py $(@D)/dms_top.def --used $(ECO_BATCH)/used.txt -o $@
+
+$(ECO_BATCH)/final/dms_top_spare_reach.csv: $(ECO_BATCH)/final/dms_top.odb $(ECO_BATCH)/edits.txt scripts/check_spares.tcl
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/dms_top FLOW_DESIGN=dms_top FLOW_DEF=$(@D)/dms_top.def \
+	  SPARES_USED=$(ECO_BATCH)/used.txt SPARES_REACH_CSV=$@.new $(FLOW_VIEWER) -exit scripts/check_spares.tcl > $(@D)/spare_reach.log 2>&1 \
+	  || { grep -E "^(FAIL|check)" $(@D)/spare_reach.log; rm -f $@.new; exit 1; }
+	grep -q "^check: all passed" $(@D)/spare_reach.log && mv $@.new $@
+
+eco-batch: eco-batch-src eco-batch-synth $(ECO_BATCH)/final/dms_top.gds $(ECO_BATCH)/final/timing_extracted.rpt \
+  $(ECO_BATCH)/final/eco_paths.txt $(ECO_BATCH)/final/dms_top_spares.csv $(ECO_BATCH)/final/dms_top_spare_reach.csv
 
 # Release 2.0's bench on release 2.0's RTL and on the patched RTL, with a trace of every port
 # transfer. The traces must be equal line by line but for the batch count, STATUS bits 31:16:
@@ -178,7 +198,8 @@ ECO_BATCH_OWN := OWN_CHECKS=$(BUILD)/own_checks_batch OWN_STAGE=final TOP_CHECK_
   TOP_CHECK_DEF=$(ECO_BATCH)/final/dms_top.def FLAT_TOP_NETLIST=$(ECO_BATCH)/final/dms_top.v \
   FLAT_TOP_SPEF=$(ECO_BATCH)/final/dms_top_CORNER.spef SCAN_USED_SPARES=$(ECO_BATCH)/used.txt \
   LEVEL_REPORTS="$(BUILD)/signoff/dms_partition/report.json $(BUILD)/signoff/dms_top_batch/report.json"
-ECO_BATCH_OWN_STEPS := check-scan-dms_top check-reset-unknowns-final check-spares-batch check-flat-timing check-ir-drop
+ECO_BATCH_OWN_STEPS := check-scan-dms_top check-reset-unknowns-final check-spares-batch check-flat-timing check-ir-drop \
+  check-nets-batch check-masks-batch
 
 own-checks-batch:
 	@passed=0; failed=0; \
@@ -197,4 +218,21 @@ check-spares-batch:
 	if [ $$status -ne 0 ] || ! grep -q "^check: all passed" $(OWN_CHECKS)/spares/batch.log; then \
 	  echo "FAIL check-spares-batch: exit $$status, see $(OWN_CHECKS)/spares/batch.log"; exit 1; fi
 
-.PHONY: own-checks-batch check-spares-batch
+# The ECO's DEF differs from the release's in the planned nets alone, with the pins that the
+# plan's edits give
+check-nets-batch:
+	@python3 eco/batch/check_nets.py $(ECO_BATCH_RELEASED)/dms_top.def $(ECO_BATCH)/final/dms_top.def $(ECO_BATCH)/edits.txt
+
+# The masks that the ECO costs: the GDS of the ECO top against the release's, layer by layer.
+# Only the routing layers up to M5 may change. The stream-out writes the DEF's placement
+# blockages on 31/0, which the kit's layer table does not name and which is no mask.
+ECO_BATCH_MAY_CHANGE := M1 V1 M2 V2 M3 V3 M4 V4 M5
+check-masks-batch:
+	@mkdir -p $(OWN_CHECKS)/masks
+	@$(or $(PYTHON_EXE),python3) scripts/gds_layers.py $(ECO_BATCH_RELEASED)/dms_top.gds $(ECO_BATCH)/final/dms_top.gds \
+	  --may-change $(ECO_BATCH_MAY_CHANGE) --layer-name PLACEMENT_BLK=31/0 --csv $(OWN_CHECKS)/masks/batch.csv \
+	  > $(OWN_CHECKS)/masks/batch.txt 2>&1; status=$$?; \
+	sed -n '/^base layers:/,$$p' $(OWN_CHECKS)/masks/batch.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-masks-batch: exit $$status, see $(OWN_CHECKS)/masks/batch.txt"; exit 1; fi
+
+.PHONY: own-checks-batch check-spares-batch check-nets-batch check-masks-batch

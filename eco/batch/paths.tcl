@@ -10,7 +10,11 @@ set_timing_context
 
 set out [open [file join [stage_dir final] eco_paths_$::corner.txt] w]
 puts $out "net setup_ps hold_ps worst_load_slew_ps loads"
-foreach net [lsort [get_full_name [get_nets eco_batch_*]]] {
+set names [lsort [lmap net [get_nets eco_batch_*] {get_full_name $net}]]
+if {[llength $names] == 0} {
+  error "eco: no net of the ECO in the database"
+}
+foreach net $names {
   set row [list $net]
   foreach kind {max min} {
     set paths [find_timing_paths -through [get_nets $net] -path_delay $kind -group_path_count 1]
