@@ -111,7 +111,8 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py
 
 # The top after the batch ECO: its own views from the ECO's final layout, and copies of the
 # partition's views from the release's folder
-HANDOFF_BATCH_FROM_FINAL := $(HANDOFF_BATCH)/dms_top.gds $(HANDOFF_BATCH)/dms_top_spares.csv
+HANDOFF_BATCH_FROM_FINAL := $(HANDOFF_BATCH)/dms_top.gds $(HANDOFF_BATCH)/dms_top_spares.csv $(HANDOFF_BATCH)/dms_top_spare_reach.csv
+$(eval $(call handoff_copy,$(HANDOFF_BATCH_BUILD)/final/dms_top_spare_reach.csv,$(HANDOFF_BATCH_BUILD)/final/dms_top_spare_reach.csv,$(HANDOFF_BATCH)))
 $(eval $(call handoff_copy,$(HANDOFF_BATCH_BUILD)/final/dms_top_spares.csv,$(HANDOFF_BATCH_BUILD)/final/dms_top_spares.csv,$(HANDOFF_BATCH)))
 $(eval $(call handoff_copy,$(HANDOFF_BATCH_BUILD)/final/dms_top.gds,$(HANDOFF_BATCH_BUILD)/final/dms_top.gds,$(HANDOFF_BATCH)))
 $(foreach corner,$(HANDOFF_CORNERS), \
@@ -273,19 +274,7 @@ $(1:handoff-check-%=handoff-check-batch-%):
 endef
 $(foreach step,$(HANDOFF_CHECK_STEPS),$(eval $(call handoff_check_batch,$(step))))
 
-# Pins and outline are frozen by the ECO, so the abstract of its top must equal the release's
+# Pins and outline are frozen by the ECO, so the abstract of its top must equal the release's in
+# outline, pins, pin shapes and obstructions. The writer orders the pins of the ECO top otherwise.
 handoff-check-batch-lef:
-	@mkdir -p $(HANDOFF_CHECK_WORK)/batch
-	@for lef in $(HANDOFF_CHECKED)/dms_top.lef $(HANDOFF_BATCH_CHECKED)/dms_top.lef; do \
-	  if [ ! -s $$lef ]; then echo "FAIL handoff_batch_lef: missing $$lef"; exit 1; fi; \
-	done
-	@diff $(HANDOFF_CHECKED)/dms_top.lef $(HANDOFF_BATCH_CHECKED)/dms_top.lef > $(HANDOFF_CHECK_WORK)/batch/dms_top_lef.diff; \
-	status=$$?; \
-	if [ $$status -ne 0 ]; then \
-	  head -n 20 $(HANDOFF_CHECK_WORK)/batch/dms_top_lef.diff; \
-	  echo "FAIL handoff_batch_lef: $(HANDOFF_BATCH_CHECKED)/dms_top.lef differs from $(HANDOFF_CHECKED)/dms_top.lef" \
-	    "in $$(grep -c '^[<>]' $(HANDOFF_CHECK_WORK)/batch/dms_top_lef.diff) lines, see $(HANDOFF_CHECK_WORK)/batch/dms_top_lef.diff"; \
-	  exit 1; \
-	fi; \
-	echo "PASS handoff_batch_lef: $(HANDOFF_BATCH_CHECKED)/dms_top.lef equals $(HANDOFF_CHECKED)/dms_top.lef" \
-	  "($$(wc -l < $(HANDOFF_CHECKED)/dms_top.lef) lines)"
+	@python3 scripts/lef_compare.py $(HANDOFF_CHECKED)/dms_top.lef $(HANDOFF_BATCH_CHECKED)/dms_top.lef

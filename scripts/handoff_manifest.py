@@ -39,6 +39,10 @@ def describe(name):
             view = "pg_netlist"
         elif tag == "spares" and view == "spares":
             pass
+        elif tag == "spare" and view == "spares":
+            view = "spare_reach"
+        elif tag == "reach" and view == "spare_reach":
+            pass
         else:
             raise ValueError(f"unknown part {tag} in {name}")
     # A timing model without a mode in its name is the functional one
