@@ -267,7 +267,7 @@ Batch count clear and wrap
 
 Release 2.1 lets the host restart the batch count, ``STATUS`` bits 31:16, without a core reset, and tell when it has wrapped. It is made as a metal-only ECO on the release 2.0 layout. A write of ``ERROR_CLEAR`` with bit 2 at 1 sets the batch count to 0. The count-wrapped bit, ``STATUS`` bit 4, is set when a completed batch takes the count from 0xFFFF to 0, and stays set until a write of ``ERROR_CLEAR`` with bit 2 at 1 or a core reset. Bits 0, 1 and 2 of ``ERROR_CLEAR`` act independently: any combination of them in one write clears what each clears, and nothing else.
 
-A completed batch is counted at the rising ``clk`` edge at which busy falls, and the clear acts at the edge that ends the cycle in which the core carries out the ``ERROR_CLEAR`` write. A completion and a clear in the same cycle are the two at the same edge. The cases that can meet are these:
+A completed batch is counted at the rising ``clk`` edge at which busy falls. Busy stays 0 for at least one cycle before the next batch starts, so every batch falls on an edge of its own. The core carries out every access in one ``clk`` cycle, and the clear acts at the edge that ends the cycle in which the core carries out the ``ERROR_CLEAR`` write. A completion and a clear in the same cycle are the two at the same edge. A core reset meets them when the synchronized reset first holds the core at that edge. The cases that can meet are these:
 
 .. list-table:: Meeting cases of the batch count (added in release 2.1)
    :header-rows: 1
@@ -299,7 +299,7 @@ A completed batch is counted at the rising ``clk`` edge at which busy falls, and
 
 Apart from this, release 2.1 behaves exactly as release 2.0 at every port and register: ``STATUS`` bits 15:5 still read 0, and an ``ERROR_CLEAR`` write with bit 2 at 0 does what it did.
 
-The run bit lets batches start. When it is cleared the batch in flight finishes, and busy then falls. Busy is 1 from the start of a batch to the end of its last layer. A ``BANK_WRITE`` or ``BANK_READ`` while busy is acknowledged, changes neither the banks nor the staging word, and sets the error bit, which stays set until ``ERROR_CLEAR``. Every core-domain access has the same effect if it is carried out twice, which a reset in the middle of a crossing can cause.
+The run bit lets batches start. When it is cleared the batch in flight finishes, and busy then falls. Busy is 1 from the start of a batch to the end of its last layer. A ``BANK_WRITE`` or ``BANK_READ`` while busy is acknowledged, changes neither the banks nor the staging word, and sets the error bit, which stays set until ``ERROR_CLEAR``. Every core-domain access has the same effect if it is carried out twice, which a reset in the middle of a crossing can cause. The one exception is the count clear of release 2.1, which also clears a batch completed between the two.
 
 Weight banks and the program
 ----------------------------
