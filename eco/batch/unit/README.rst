@@ -66,24 +66,33 @@ The patched sources must be written first with ``make eco-batch-src``. Then::
    * - ``clear_wins``
      - a clear in a completion cycle sets the count to 0
      - ``clear in the completion cycle at 0x0005: count 0x0000 wrapped 0, expected 0x0001 0``
+   * - ``wrap_beats_clear``
+     - a clear in the cycle of a wrap leaves the wrapped bit at 1
+     - ``clear in the completion cycle at 0xFFFF: count 0x0001 wrapped 1, expected 0x0001 0``
+   * - ``wrapped_at_ffff``
+     - the wrapped bit is set by the completion that takes the count to 0xFFFF, one completion early
+     - ``count to 0xFFFF, completion 65535: count 0xffff wrapped 1, expected 0xffff 0``
+   * - ``clear_keeps_wrapped``
+     - a clear leaves the wrapped bit as it is
+     - ``clear while wrapped: count 0x0000 wrapped 1, expected 0x0000 0``
 
 Times
 -----
 
-Every run covers 262,202 completions in 19,403,415 cycles. The build takes a few seconds.
+Every run covers 262,202 completions in 19,403,415 cycles. The build takes a few seconds. The times of the seven runs were taken while the machine carried a load of about 9 of its 15 cores, and vary by half from run to run.
 
 .. list-table::
    :header-rows: 1
 
    * - simulator
      - processor time of one run
-     - whole script, four runs
+     - whole script, seven runs
    * - the team's simulator (``tools/tools.mk``)
-     - 14.0 to 14.4 s, mutants 14.1 to 15.7 s
-     - 60 s
+     - 22.7 s, mutants 15.8 to 19.5 s
+     - 128 s
    * - Verilator 5.046
-     - 8.0 s, mutants 7.2 to 8.0 s
-     - 50 s
+     - 7.8 s, mutants 7.7 to 13.9 s
+     - 115 s
 
 Limits
 ------

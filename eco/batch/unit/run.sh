@@ -1,5 +1,5 @@
 #!/bin/bash
-# Unit test of the batch count clear and wrap in dms_sequencer, on the patched RTL and on three mutants
+# Unit test of the batch count clear and wrap in dms_sequencer, on the patched RTL and on six mutants
 #   eco/batch/unit/run.sh [RTL_DIR]
 # RTL_DIR (or the variable of that name) is the patched source folder, build/eco/batch/src by default.
 # BUILD_DIR sets the build folder, SIMULATOR_BUILD the simulator's Verilator-compatible build command.
@@ -55,12 +55,12 @@ summary() {
 
 if ! command -v ${simulator%% *} > /dev/null; then
   echo "FAIL  simulator not found: ${simulator%% *}"
-  echo "0 passed, 4 failed"
+  echo "0 passed, 7 failed"
   exit 1
 fi
 if [ ! -f "$sequencer" ]; then
   echo "FAIL  no patched sequencer at $sequencer (make eco-batch-src writes it)"
-  echo "0 passed, 4 failed"
+  echo "0 passed, 7 failed"
   exit 1
 fi
 mkdir -p "$build"
@@ -124,6 +124,21 @@ mutant wrapped_next_completion \
 mutant clear_wins \
   "batch_count <= \{15'd0, batch_done\};" \
   "batch_count <= 16'd0;"
+
+# A wrap in the cycle of a clear leaves the wrapped bit set
+mutant wrap_beats_clear \
+  "(batch_count <= \{15'd0, batch_done\};\s*)count_wrapped <= 1'b0;" \
+  "\1count_wrapped <= batch_done && batch_count == 16'hFFFF;"
+
+# Wrapped bit set as the count reaches 0xFFFF, one completion early
+mutant wrapped_at_ffff \
+  "if \(batch_count == 16'hFFFF\) begin" \
+  "if (batch_count == 16'hFFFE) begin"
+
+# A clear leaves the wrapped bit as it is
+mutant clear_keeps_wrapped \
+  "(batch_count <= \{15'd0, batch_done\};)\s*count_wrapped <= 1'b0;" \
+  "\1"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
