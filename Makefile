@@ -72,7 +72,7 @@ include scripts/timing_compare.mk
 include eco/batch/eco.mk
 
 .PHONY: all synth-partition synth-top equivalence-partition equivalence-placed early early-partition early-top \
-        signoff-design signoff-design-batch check
+        signoff-design signoff-design-batch eco-batch-checks check
 
 # Synthesis
 synth-partition: $(PARTITION_NETLIST)
@@ -125,6 +125,12 @@ signoff-design:
 signoff-design-batch: eco-batch-src
 	signoff run signoff/dms_top_batch.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/dms_top_batch.design
 
+# The patched model's self-checks, and the patched bench on release 2.0's RTL, where the new runs
+# must fail
+eco-batch-checks: eco-batch-src
+	python3 $(ECO_BATCH_SRC)/model/dms_model.py check
+	$(MAKE) --no-print-directory eco-batch-bench-on-2.0
+
 # Reference model self-checks and the unit benches of both levels
 model-check:
 	python3 model/dms_model.py check
@@ -173,7 +179,7 @@ pictures: images $(BUILD)/dms_top/dms_top_routed.png $(BUILD)/dms_partition/dms_
 .PHONY: model-check unit flow-partition pictures handoff signoff power-sources
 
 # What CI runs on every landing. Each step prints its own verdict, and the last line counts them.
-CHECK_STEPS := model-check unit signoff-design signoff-design-batch flow-partition equivalence-placed early check-floorplan-dms_partition \
+CHECK_STEPS := model-check unit signoff-design signoff-design-batch eco-batch-checks flow-partition equivalence-placed early check-floorplan-dms_partition \
   check-floorplan-dms_top
 
 check:

@@ -149,7 +149,7 @@ On release 2.0's RTL
 Unit bench
 ----------
 
-The wrap cannot be reached here. It takes 65,536 batches, about 4 x 10^9 cycles with the stock program of 61,635 cycles a batch, and still over 10^8 with head_only, which at the 24,000 cycles a second of this bench would take more than an hour. The unit bench in ``unit/`` drives the sequencer alone through three wraps in 19.4 million cycles, and covers the rows that need one (see its README). Three mutants were added to it, and the bench fails on each:
+The wrap cannot be reached here. It takes 65,536 batches, about 4 x 10^9 cycles with the stock program of 61,635 cycles a batch, and still over 10^8 with head_only, which at the 24,000 cycles a second of this bench would take more than an hour. The unit bench in ``unit/`` drives the sequencer alone through three wraps in 19.4 million cycles, and covers the rows that need one (see its README). Five mutants were added to its three, and the bench fails on each:
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +166,12 @@ The wrap cannot be reached here. It takes 65,536 batches, about 4 x 10^9 cycles 
    * - ``clear_keeps_wrapped``
      - a clear leaves the wrapped bit as it is
      - ``clear while wrapped: count 0x0000 wrapped 1, expected 0x0000 0``
+   * - ``clear_keeps_bit0``
+     - a clear leaves bit 0 of the count as it was
+     - ``clear between batches: count 0x0001 wrapped 0, expected 0x0000 0``
+   * - ``reset_keeps_wrapped``
+     - a core reset leaves the wrapped bit as it is
+     - ``core reset in a completion cycle while wrapped: count 0x0000 wrapped 1, expected 0x0000 0``
 
 Meeting cases
 -------------
@@ -205,4 +211,5 @@ What no run covers
 - A core reset that meets a completion or a clear in the same cycle is checked with the sequencer's own one-cycle reset only, not with the synchronized reset of the top.
 - No register reset lost a clear. A reset in any cycle of the crossing left the clear carried out (8 of 8), as it leaves release 2.0's bank writes and ``CONTROL`` writes, so the case in which the cut clear is lost and only the second one acts is allowed by the bench but not seen.
 - The meeting of a completion and a clear is checked only for a lone tile on an idle engine at one phase of the two clocks, and relies on the assumption above.
+- Release 2.0's run ``registers`` writes ``ERROR_CLEAR`` with ``0xFFFFFFFE`` while the first batch runs, so on the patched RTL it also clears the count. It passes only because no batch has completed by then, and it does not check the count after that write.
 - The gate-level runs of the sign-off command use the same list, so the sweep there finds its own offset. The ECO netlist's timing is not simulated.

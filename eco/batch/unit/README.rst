@@ -75,18 +75,24 @@ The patched sources must be written first with ``make eco-batch-src``. Then::
    * - ``clear_keeps_wrapped``
      - a clear leaves the wrapped bit as it is
      - ``clear while wrapped: count 0x0000 wrapped 1, expected 0x0000 0``
+   * - ``clear_keeps_bit0``
+     - a clear leaves bit 0 of the count as it was
+     - ``clear between batches: count 0x0001 wrapped 0, expected 0x0000 0``
+   * - ``reset_keeps_wrapped``
+     - a core reset leaves the wrapped bit as it is
+     - ``core reset in a completion cycle while wrapped: count 0x0000 wrapped 1, expected 0x0000 0``
 
 Times
 -----
 
-Every run covers 262,202 completions in 19,403,415 cycles. The build takes a few seconds. The times of the seven runs were taken while the machine carried a load of about 9 of its 15 cores, and vary by half from run to run.
+Every run covers 262,202 completions in 19,403,415 cycles. The build takes a few seconds. The times of the first seven runs were taken while the machine carried a load of about 9 of its 15 cores, and vary by half from run to run.
 
 .. list-table::
    :header-rows: 1
 
    * - simulator
      - processor time of one run
-     - whole script, seven runs
+     - whole script, seven runs (nine now, 129 s in all at a load of about 10 cores)
    * - the team's simulator (``tools/tools.mk``)
      - 22.7 s, mutants 15.8 to 19.5 s
      - 128 s

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Unit test of the batch count clear and wrap in dms_sequencer, on the patched RTL and on six mutants
+# Unit test of the batch count clear and wrap in dms_sequencer, on the patched RTL and on eight mutants
 #   eco/batch/unit/run.sh [RTL_DIR]
 # RTL_DIR (or the variable of that name) is the patched source folder, build/eco/batch/src by default.
 # BUILD_DIR sets the build folder, SIMULATOR_BUILD the simulator's Verilator-compatible build command.
@@ -55,12 +55,12 @@ summary() {
 
 if ! command -v ${simulator%% *} > /dev/null; then
   echo "FAIL  simulator not found: ${simulator%% *}"
-  echo "0 passed, 7 failed"
+  echo "0 passed, 9 failed"
   exit 1
 fi
 if [ ! -f "$sequencer" ]; then
   echo "FAIL  no patched sequencer at $sequencer (make eco-batch-src writes it)"
-  echo "0 passed, 7 failed"
+  echo "0 passed, 9 failed"
   exit 1
 fi
 mkdir -p "$build"
@@ -139,6 +139,16 @@ mutant wrapped_at_ffff \
 mutant clear_keeps_wrapped \
   "(batch_count <= \{15'd0, batch_done\};)\s*count_wrapped <= 1'b0;" \
   "\1"
+
+# Bit 0 not cleared, as if the clear missed its gate: a clear at an odd count leaves 1
+mutant clear_keeps_bit0 \
+  "batch_count <= \{15'd0, batch_done\};" \
+  "batch_count <= {15'd0, batch_count[0] ^ batch_done};"
+
+# A core reset leaves the wrapped bit as it is
+mutant reset_keeps_wrapped \
+  "(batch_count <= 16'd0;)\s*count_wrapped <= 1'b0;(\s*end else if \(count_clear\))" \
+  "\1\2"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
