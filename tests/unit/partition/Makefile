@@ -32,7 +32,7 @@ run: $(BINARY)
 
 all: $(BINARY)
 	@failed=0; passed=0; skipped=0; \
-	for folder in $(sort $(wildcard $(CASES)/*/)); do \
+	for folder in $(sort $(dir $(wildcard $(CASES)/*/raw.hex))); do \
 	  name=$$(basename $$folder); \
 	  log=$(BUILD)/$$name.log; \
 	  if ! (cd $(REPOSITORY) && $(BINARY) +case=$${folder%/} $(ARGS)) > $$log 2>&1; then \

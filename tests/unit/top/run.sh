@@ -8,8 +8,11 @@ cd "$(dirname "$0")/../../.."
 build=${BUILD_DIR:-build/top_rtl/unit}
 partition=${PARTITION_DIR:-rtl/partition}
 cases=("$@")
+# Every folder of tests/cases that holds a bench case; the layout checks' cases have no raw.hex
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(tests/cases/*/)
+  for folder in tests/cases/*/; do
+    [ -f "$folder/raw.hex" ] && cases+=("$folder")
+  done
 fi
 
 # Packages first, then the wrappers, models, partition, top and testbench
