@@ -125,11 +125,12 @@ signoff-design:
 signoff-design-batch: eco-batch-src
 	signoff run signoff/dms_top_batch.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/dms_top_batch.design
 
-# The patched model's self-checks, and the patched bench on release 2.0's RTL, where the new runs
-# must fail
+# The patched model's self-checks, the patched bench on release 2.0's RTL, where the new runs
+# must fail, and the wrap at the ports on the patched RTL
 eco-batch-checks: eco-batch-src
 	python3 $(ECO_BATCH_SRC)/model/dms_model.py check
 	$(MAKE) --no-print-directory eco-batch-bench-on-2.0
+	$(MAKE) --no-print-directory check-wrap-rtl
 
 # Reference model self-checks and the unit benches of both levels
 model-check:

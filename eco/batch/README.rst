@@ -17,6 +17,10 @@ Files
      - the reference model, the testbench runs and the bench list of the patched copy (see ``TESTS.rst``)
    * - ``unit/``
      - the unit bench of the changed sequencer, with its mutants
+   * - ``wrap/``, ``wrap.mk``
+     - the bench that deposits the count near its wrap and reads ``STATUS`` at the ports, on the patched RTL and on the ECO netlist (see ``TESTS.rst``)
+   * - ``released.sha256``
+     - the checksums of release 2.0's layout that the ECO starts from, written by ``make eco-batch-released-sums``
    * - ``cone.txt``
      - the change written as spare gates on release 2.0's netlist, and the pins it moves
    * - ``plan.py``, ``plan.rst``
@@ -25,6 +29,8 @@ Files
      - the routing of the planned nets in a scratch copy, and their splice into release 2.0's DEF
    * - ``final.tcl``
      - the ECO top read back from the spliced DEF, checked and saved
+   * - ``check_nets.py``, ``paths.tcl``
+     - the ECO's DEF against the release's net by net, and the slack and load slew of each new net at both corners
    * - ``eco.mk``
      - the make rules, included by the Makefile
 

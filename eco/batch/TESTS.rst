@@ -173,6 +173,126 @@ The wrap cannot be reached here. It takes 65,536 batches, about 4 x 10^9 cycles 
      - a core reset leaves the wrapped bit as it is
      - ``core reset in a completion cycle while wrapped: count 0x0000 wrapped 1, expected 0x0000 0``
 
+The wrap at the ports
+---------------------
+
+Neither ``batch_count`` nor the unit bench reads ``STATUS`` bit 4 at 1 through the core registers, and the top bench cannot reach a wrap by running batches. The bench ``dms_wrap_tb`` in ``wrap/`` therefore starts the count near the wrap. After both resets and the head_only program it writes the count register directly, once for each value it needs, and from then on it works at the ports alone with release 2.0's source, sink, host and port monitor. The wrapped bit is never written. Only a completion at 0xFFFF can set it. The two levels share every file but the one that writes the count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - file
+     - what the deposit writes
+   * - patched RTL
+     - ``wrap/count_rtl.sv``
+     - ``u_sequencer.batch_count``, by a force and a release, so that the always_ff block holds the value until the count next changes
+   * - ECO top's netlist, with the partition's final netlist
+     - ``wrap/count_gates.sv``
+     - the state of the 16 flip-flops ``u_sequencer.batch_count[N]$_SDFFE_PP0P_``. They are SDFHx1 cells with QN alone, and the cell models that ``scripts/cell_models.py`` writes hold their state inverted in ``IQN``, so each bit is written inverted
+
+Every deposit is made at a falling ``clk`` edge on an idle engine, and the next access reads ``STATUS`` back whole, so a bit written with the wrong polarity or to the wrong flip-flop fails at once.
+
+Both levels run in four states from an unknown start, in the simulator's four-state recipe as the own checks run theirs (``judged_simulation`` in ``scripts/checks.mk``). The run passes on exit 0 with ``BENCH PASS`` and no ``BENCH FAIL``. A missing input, a build error, the simulator's time-out of 600 s, the bench's own watchdog at 400 us and a run without a verdict all fail. Each part prints a ``PASS`` line when the next one starts::
+
+    make check-wrap-rtl check-wrap-gates
+    make check-wrap-bad-inputs
+
+``check-wrap-rtl`` writes the patched sources first if they are out of date. The netlists are never rebuilt from here. They default to ``build/eco/batch/final/dms_top.v``, the partition's ``FLAT_PARTITION_NETLIST`` and, for the bad inputs, release 2.0's ``build/dms_top/final/dms_top.v``, and ``WRAP_TOP_NETLIST``, ``WRAP_PARTITION_NETLIST`` and ``WRAP_RELEASED_NETLIST`` name others, such as those of a cached build.
+
+Input buffers
+~~~~~~~~~~~~~
+
+In four states the partitions that get no tile in a lone batch compute on SRAM words never written, which are unknown and trip the lanes' overflow assertion of the RTL (the weakness found in r30). The first part therefore runs two batches of eight copies of tile 0, one frame each, which write both input buffers of every partition. The sink checks all 1,024 output beats of each against tile 0's expected beats. No unknown reaches the datapath after that, and no assertion is disabled.
+
+The parts
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - what it checks
+     - simulated time
+   * - ``power_on``
+     - Both resets at their minimum lengths from time 0, then ``STATUS`` and ``FRAMING_BREAKS`` read 0. The program is loaded, run is set, and the two batches of eight tiles fill the input buffers.
+     - 13.9 us
+   * - ``wrap``
+     - From a deposit of 0xFFFE, lone batches read back as count 0xFFFF with bit 4 at 0, then count 0 with bit 4 at 1, then count 1 with bit 4 still at 1. ``FRAMING_BREAKS`` reads 0 while bit 4 is 1.
+     - 6.1 us
+   * - ``wrapped_kept``
+     - With bit 4 at 1, the error bit and the framing record set, ``ERROR_CLEAR`` 0x1, 0x2, 0x3 and 0xFFFFFFFB each clear their own fields and leave bit 4 and the count. After 16 framing breaks ``FRAMING_BREAKS`` reads 0x10 with bit 4 of ``STATUS`` at 1, then ``ERROR_CLEAR`` 0x4 clears the count and bit 4 alone, and ``FRAMING_BREAKS`` still reads 0x10.
+     - 6.9 us
+   * - ``resets``
+     - From a deposit of 0xFFFF a batch wraps the count. A register reset of 4 ``reg_clk`` cycles leaves bit 4 at 1. A core reset of 16 cycles with every field set clears them all, and the next batch counts 1.
+     - 6.3 us
+   * - ``high_clears``
+     - Deposits of 0xFFFF (with bit 4 at 1 from a wrap), 0xAAAA, 0x5555 and 0x7FFF, each read back and cleared by ``ERROR_CLEAR`` 0x4 to count 0 with bit 4 at 0. A batch after the last clear counts 1. Every count bit, bits 8 to 15 among them, is 1 in at least one of them when the clear acts.
+     - 4.6 us
+   * - ``meeting``
+     - The sweep of ``batch_count`` ("The sweep" under "The run batch_count"), on the same phase grid of 708 ``reg_clk`` cycles: 14 ``STATUS`` reads find the offset at which the completion falls in the access's cycle (-1650 clk cycles at both levels). Bit 2 clears then meet a completion from deposited counts: at 0xFFFF with bit 4 already 1, at 0xFFFF with bit 4 at 0, and at 0xAAAA, 0x5555 and 0x7FFF, each ending at count 1 with bit 4 at 0. A clear one cycle after a wrap from 0xFFFF ends at count 0 with bit 4 at 0.
+     - 73.3 us
+
+Results
+~~~~~~~
+
+Both runs pass, on the patched RTL and on the ECO top's final netlist with the partition's, with the same log line for line. The whole bench simulates 111.1 us, about 125,000 ``clk`` cycles. Times are wall-clock on the 15-core build machine, with the simulator on 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what runs
+     - time
+   * - ``check-wrap-rtl``
+     - the patched RTL
+     - 2.6 s
+   * - ``check-wrap-gates``
+     - cell models from Liberty (8 s), then the ECO top and eight partitions, about 216,000 cells besides fill and taps, in 1.3 GB
+     - 25 to 27 s
+   * - ``check-wrap-bad-inputs``
+     - the five bad inputs below
+     - 30 to 38 s
+
+The bench also builds in the simulator's two-state build and passes there on the patched RTL from the random start of ``+verilator+rand+reset+2``, in 15 s. That run was made by hand and is not a target.
+
+``check-wrap-bad-inputs`` makes each bad input with the edits of ``wrap/mutate.py``, runs the bench on it and passes only if the bench fails with its own verdict in the check given here. An edit that does not apply exactly once, a bad input that passes and a failure elsewhere all fail the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - change
+     - first failure
+   * - ``wrapped_stuck_low``
+     - RTL: ``STATUS`` bit 4 tied to 0 in the core registers
+     - ``wrap, after the completion from 0xFFFF: register 02 reads 00000004, expected 00000014``
+   * - ``wrapped_in_breaks``
+     - RTL: the wrapped bit ORed into bit 4 of the ``FRAMING_BREAKS`` read
+     - ``wrap, after the completion from 0xFFFF: register 06 reads 00000010, expected 00000000``
+   * - ``clear_keeps_high``
+     - RTL: the clear keeps count bits 15:8
+     - ``high_clears, ffff, after ERROR_CLEAR 00000004: register 02 reads ff000004, expected 00000004``
+   * - ``pin_back``
+     - ECO netlist: pin C of ``_18260_``, count bit 8's next-state gate, put back on ``net3896``, its release 2.0 reset net
+     - ``high_clears, ffff, after ERROR_CLEAR 00000004: register 02 reads 01000004, expected 00000004``
+   * - ``released``
+     - release 2.0's final netlist, which has no wrapped bit
+     - ``wrap, after the completion from 0xFFFF: register 02 reads 00000004, expected 00000014``
+
+We ran the ``batch_count`` run of the patched bench by hand on each RTL mutant, and it passes on all three. The unit bench catches ``clear_keeps_high`` alone, so the first two were seen by no run before this one. In another run by hand, an unknown deposited into count bit 8 of the netlist failed the read after it (``fXfe0004``), so unknowns do reach the bench's compares.
+
+What stays uncovered
+~~~~~~~~~~~~~~~~~~~~
+
+- The count reaches 0xFFFF by a deposit, not by 65,535 completions, so the count's logic is seen only from the deposited values upward. The deposit on the netlist relies on the flip-flops' instance names and on the state name of the cell models. A netlist with other names fails to build, which fails the check.
+- The cells are simulated without delays, so the ECO netlist's timing is not simulated here either.
+- The meeting of a clear and a completion is checked for a lone tile on an idle engine at one phase of the two clocks, on the same assumption as ``batch_count``. A core reset that meets a wrap, a completion or a clear in the same cycle is still checked only by the unit bench, with the sequencer's own one-cycle reset.
+- A register reset in the middle of a clear while bit 4 is 1, and a clear in traffic while bit 4 is 1, are not run.
+- The wrapped bit's flip-flop stays outside scan, and a deposit is no pattern that a tester can apply, so in production its faults can still be tested only by a functional pattern of 65,536 batches.
+- The bench fills the input buffers before it starts, so the four-state weakness of r30 is avoided here, not resolved.
+- ``check-wrap-gates`` takes the netlists it is given and does not compare them with the layout that sign-off signed off.
+
 Meeting cases
 -------------
 
@@ -184,13 +304,13 @@ Meeting cases
    * - a completion and a bit 2 clear in the same ``clk`` cycle
      - ``batch_count`` (``clear_meeting_completion``), unit bench
    * - a completion when the count is 0xFFFF
-     - unit bench
+     - unit bench, ``dms_wrap_tb`` (``wrap``)
    * - a completion at 0xFFFF and a bit 2 clear in the same cycle
-     - unit bench
+     - unit bench, ``dms_wrap_tb`` (``meeting``)
    * - a completion and a ``STATUS`` read in the same cycle
      - ``batch_count`` (``clear_meeting_completion``)
    * - further completions after a wrap
-     - unit bench
+     - unit bench, ``dms_wrap_tb`` (``wrap``)
    * - ``ERROR_CLEAR`` with bit 2 alone
      - ``batch_count`` (``clear_in_traffic``, ``clear_combinations``)
    * - ``ERROR_CLEAR`` with bits 0, 1 and 2 in any combination
@@ -207,9 +327,10 @@ Meeting cases
 What no run covers
 ------------------
 
-- ``STATUS`` bit 4 is never read at 1 at the ports. The top bench cannot wrap the count, and the unit bench drives the sequencer alone, so the path from the wrapped bit through the core registers to ``STATUS`` bit 4 is seen only at 0. A stuck-at-0 fault on that path, or a wrapped bit routed to another bit of ``STATUS``, passes every run. The wrapped bit's flip-flop is outside scan as well.
+- The count reaches 0xFFFF only by a deposit in ``dms_wrap_tb``, never by 65,535 completions at the ports. The gate-level deposit depends on the synthesized instance names and on the cell models' state variable, and other names stop its build. A deposit is no tester pattern, so the wrapped bit's flip-flop still has no scan coverage.
+- ``dms_wrap_tb`` leaves these out: a core reset that meets a wrap, a completion or a clear, a register reset in a clear's crossing while bit 4 is 1, a clear in traffic while bit 4 is 1, and ``FRAMING_BREAKS`` values other than 0, 1 and 16. It fills the input buffers first to keep unknown SRAM words out of the lanes, which assumes that a tile's output does not depend on its place in the batch.
 - A core reset that meets a completion or a clear in the same cycle is checked with the sequencer's own one-cycle reset only, not with the synchronized reset of the top.
 - No register reset lost a clear. A reset in any cycle of the crossing left the clear carried out (8 of 8), as it leaves release 2.0's bank writes and ``CONTROL`` writes, so the case in which the cut clear is lost and only the second one acts is allowed by the bench but not seen.
 - The meeting of a completion and a clear is checked only for a lone tile on an idle engine at one phase of the two clocks, and relies on the assumption above.
 - Release 2.0's run ``registers`` writes ``ERROR_CLEAR`` with ``0xFFFFFFFE`` while the first batch runs, so on the patched RTL it also clears the count. It passes only because no batch has completed by then, and it does not check the count after that write.
-- The gate-level runs of the sign-off command use the same list, so the sweep there finds its own offset. The ECO netlist's timing is not simulated.
+- The gate-level runs of the sign-off command use the same list, so the sweep there finds its own offset. Neither they nor ``check-wrap-gates`` simulate cell delays, so the ECO netlist's timing is not simulated.
