@@ -150,19 +150,21 @@ unit:
 flow-partition: $(BUILD)/dms_partition/place/dms_partition.odb
 
 # Every level from the sources to GDS, then the sign-off command at each level and the project's
-# own checks. It runs outside CI, and its failures are the next work. SIGNOFF_FLAGS=--record
-# writes the figures of both runs to runs/signoff.csv.
+# own checks, and the same for release 2.1's ECO top. It runs outside CI, and its failures are the
+# next work. SIGNOFF_FLAGS=--record writes the figures of the three runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# The whole runs have the machine to themselves, and their DRC runs one window a job
+SIGNOFF_JOBS ?= 8
 
 signoff: final-partition
-	signoff run signoff/dms_partition.toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/dms_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) final-top
 	python3 scripts/power_sources.py --check $(BUILD)/dms_top/power/bumps.txt signoff/dms_top.toml
-	signoff run signoff/dms_top.toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/dms_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks OWN_STAGE=final
 	$(MAKE) eco-batch
 	python3 scripts/power_sources.py --check $(BUILD)/dms_top/power/bumps.txt signoff/dms_top_batch.toml
-	signoff run signoff/dms_top_batch.toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/dms_top_batch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-batch
 
 # The top's feed points in its sign-off configuration, from the power stage

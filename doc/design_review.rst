@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and were given only the requirements and the plan. The spare cell plan of release 2.0, a change to the floorplan of both levels, was reviewed a third time by a reviewer who was given only the specification with that plan. They worked concrete cases through it and reported only faults that they could show. The table keeps each fault with its failing case, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their ``+test=`` argument (see the testbench's README), and flow runs by their record in ``runs/``.
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and were given only the requirements and the plan. The spare cell plan of release 2.0, a change to the floorplan of both levels, was reviewed a third time by a reviewer who was given only the specification with that plan, and the plan of release 2.1's metal-only ECO (cone, spare choice, timing and tests) a fourth time in the same way. They worked concrete cases through it and reported only faults that they could show. The table keeps each fault with its failing case, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their ``+test=`` argument (see the testbench's README), and flow runs by their record in ``runs/``.
 
 First review
 ------------
@@ -231,3 +231,101 @@ Third review: spare cells
      - low
      - The 2.0 figures come from its own sign-off runs.
      - r31. Power without the spares was not measured.
+
+Fourth review: batch count ECO
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The test plan that the review was given said that the trace comparison of release 2.0's runs lets ``STATUS`` bit 4 differ. No run of release 2.0 wraps the count, so bit 4 must read 0 on both RTLs, and such an allowance would hide a wrong bit 4.
+     - error
+     - The test plan misstated the comparison, which lets only bits 31:16 of ``STATUS`` differ (``ECO_BATCH_COMPARE_ALLOW``), and only one check of ``framing_count`` fail. The allowance holds for the whole of every run, not only from the first bit 2 clear on.
+     - ``make eco-batch-compare`` (r34). Narrowing the allowance to the cycles after the first clear is open.
+   * - 2
+     - The test plan listed six unit mutants where the unit bench had three. A clear that misses bit 0 and a core reset that leaves the wrapped bit set were not mutated either.
+     - error
+     - The unit bench has eight mutants: a wrapped bit not held, cleared by the next completion, set at 0xFFFF, beating a clear, kept by a clear or by a core reset, a completion lost to the clear, and a clear that keeps bit 0.
+     - ``eco/batch/unit/run.sh``, every mutant caught (r33).
+   * - 3
+     - The scan paragraph said that every new gate loses its faults to scan. Most lie between scan flip-flops and stay testable. It also left out that release 2.0's patterns no longer hold, since the count flip-flops capture the clear and result word bit 4 can capture the unscanned flip-flop.
+     - error
+     - The plan now names the cells whose faults scan cannot reach (the flip-flop, ``wrap_n``, ``wrapped_next``, the inverter and one AO22 input), says that the patterns must be generated again with the flip-flop as an unknown source, and gives the two ways a test can reach them.
+     - Open: no pattern generation was run, so the coverage loss is not measured.
+   * - 4
+     - The wrap and ``STATUS`` bit 4 at 1 are never simulated at the ports, at RTL or at gate level. The unit bench drives the sequencer alone and the top bench cannot reach 65,536 batches, so the read path of bit 4 rests on the equivalence proof.
+     - gap
+     - ``dms_wrap_tb`` deposits the count near 0xFFFF, on the patched RTL and on the ECO netlist, and reads bit 4 at the ports through the wrap, the clears and both resets.
+     - ``check-wrap-rtl`` and ``check-wrap-gates``, parts ``wrap``, ``wrapped_kept``, ``resets`` and ``meeting``; release 2.0's netlist and an RTL with bit 4 tied low fail them (``check-wrap-bad-inputs``, r34). The count reaches 0xFFFF by a deposit, not by completions.
+   * - 5
+     - The 17 moved reset pins act only when their bit is 1 at a clear, and the top bench clears at small counts, so a missed move on bits 8 to 15 would pass every simulation.
+     - gap
+     - The equivalence proof was run on a copy of the ECO's DEF with the move of ``_18260_/C`` (bit 8) put back, and failed on ``u_sequencer.batch_count[8]``. The port-level run above also clears from deposited high counts.
+     - r33 (sign-off's ``equiv`` on the bad cone); ``check-wrap-gates``, part ``high_clears``, which fails on the ECO netlist with that pin put back (``check-wrap-bad-inputs``, r34)
+   * - 6
+     - The decode of index 3 uses five tapped nets, named by number only, and five single bits cannot decode an 8-bit index.
+     - risk
+     - The core sees a 3-bit index, since the register port passes it only indexes 0x01 to 0x07. The plan gives the function of each tapped net.
+     - Run ``batch_count``, part ``other_indexes``: bit 2 written to each of the 255 other indexes leaves the count; sign-off's ``equiv`` (r34).
+   * - 7
+     - The ``STATUS`` bit 4 term is right only if its select is exactly the load cycle of a ``STATUS`` read. Otherwise the result word would follow the wrapped bit while the register side samples it.
+     - risk
+     - The plan gives the select's function (``EXECUTE`` with index 2), the same term that loads the count bits of ``STATUS``.
+     - Sign-off's ``equiv`` and ``crossings`` (r34); ``dms_wrap_tb`` part ``wrapped_kept`` reads ``FRAMING_BREAKS`` with bit 4 at 1, and an RTL that ORs the wrapped bit into that read fails it. No wrap is placed between ``EXECUTE`` and the fall of ``reg_ack``.
+   * - 8
+     - The plan did not say which output of the spare flip-flop is used, and a flip-flop with Q would set itself after reset.
+     - clarification
+     - The plan states that SDFHx1 has only QN, which holds the wrapped bit inverted, so that reset's 0 on D reads as 0.
+     - Sign-off's ``equiv`` pairs every register (6,346) with the patched RTL's (r34).
+   * - 9
+     - The specification did not say whether busy falls between two batches, what a core reset meeting a completion is, or that the general rule on repeated accesses has an exception in the clear.
+     - clarification
+     - "Batch count clear and wrap" says that busy is 0 for at least one cycle between batches, that the reset meets a completion when the synchronized reset first holds the core at its edge, and the register section names the count clear as the one access whose repeat differs.
+     - The specification only.
+   * - 10
+     - The cone clears in every ``EXECUTE`` cycle, which is one cycle only if an access is carried out in one cycle.
+     - clarification
+     - The specification states that every access is carried out in one ``clk`` cycle.
+     - Run ``batch_count``, part ``clear_meeting_completion``: clears one cycle before, in and after the completion's cycle end at 0, 1 and 1.
+   * - 11
+     - The frozen start is release 2.0 as rebuilt, not the layout whose masks were made.
+     - risk
+     - The ECO starts from the rebuild, as the release defines it, and ``eco/batch/released.sha256`` holds the checksums of that layout. The plan and the mask comparison stop when a rebuild differs.
+     - The checksum step, seen to fail with one digit changed (r33).
+   * - 12
+     - The rerouted release nets might have had wires on V5 and up, which a route on M2 to M5 would drop, and the limit of 37 counts the nets without naming them.
+     - risk
+     - The plan checks the layers of each rerouted net before routing, and ``check_nets.py`` compares the ECO's DEF with the release's net by net.
+     - Sign-off's ``frozen`` with V5 to M9 held, 16 of 16 (r34); ``check-nets-batch``: exactly the 37 planned nets differ (r34).
+   * - 13
+     - The splice copies only net entries, so new via definitions would be lost, and metal fill might meet the new wires.
+     - risk
+     - ``check_nets.py`` requires every line outside the nets to equal the release's, the VIAS section among them. The flow places no metal fill.
+     - ``check-nets-batch`` and sign-off's ``drc`` on the ECO GDS (r34).
+   * - 14
+     - No antenna check is named, and a metal-only change cannot add a diode.
+     - gap
+     - The kit has no antenna rules, and sign-off's ``antenna`` check reports itself not applicable.
+     - Sign-off's ``antenna``: N/A (r34).
+   * - 15
+     - Timing was given as one setup and one hold figure. Per-corner figures on the new nets, their slews and loads, and the exceptions that touch the reset nets were missing.
+     - gap
+     - ``paths.tcl`` gives setup and hold slack and the worst load slew of each new net at both corners. The plan lists the constraints' exceptions, which name only ports and the two clocks.
+     - ``build/eco/batch/final/eco_paths.txt`` (r33): at least 192 ps of setup and 36 ps of hold; sign-off's ``electrical`` and ``slack`` (r34). Crosstalk is not analysed by the flow or by sign-off.
+   * - 16
+     - Which netlist LVS, gate simulation and equivalence read, and whether the shift mode sets the shift case, were not stated.
+     - clarification
+     - Sign-off reads the netlist of the ECO's DEF and GDS and synthesizes the patched RTL again for the reference. The shift mode is release 2.0's, from the same constraints file.
+     - Sign-off's ``lvs``, ``gatesim`` and ``equiv`` (r34).
+   * - 17
+     - No top-level run makes a synchronized core reset meet a completion or a clear.
+     - gap
+     - None.
+     - Open: only the unit bench makes a reset meet a completion or a clear, with a one-cycle reset.

@@ -6,7 +6,7 @@ shaoyang-dms is delivered as one hard block, ``dms_top``, of 832.464 x 208.44 um
 Hand-off views
 --------------
 
-The block is handed over as release 2.0 (see :doc:`release`), both levels built from source with release 1.3's function and with spare cells in their base layers (see below). ``make handoff`` writes every view below into ``build/handoff/`` from the routed layouts, with ``manifest.tsv`` naming each file's level, view, corner or mode, the stage that wrote it and its checksum. ``make handoff-check`` reads every view back as its user would, and runs at the end of ``make handoff`` (r14, r15, r17, r19).
+The block is handed over as release 2.1 (see :doc:`release`): release 2.0's partition, built from source with spare cells in its base layers, and release 2.0's top changed by a metal-only ECO (see "Release 2.1: the batch count ECO" below). ``make handoff`` writes release 2.0's views of both levels as described here, and the ECO top's into their own folder. ``make handoff`` writes every view below into ``build/handoff/`` from the routed layouts, with ``manifest.tsv`` naming each file's level, view, corner or mode, the stage that wrote it and its checksum. ``make handoff-check`` reads every view back as its user would, and runs at the end of ``make handoff`` (r14, r15, r17, r19).
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,31 @@ Release 2.0: the new base
 Release 2.0 has release 1.3's function at every port, with the framing-break record (``STATUS`` bit 3, ``FRAMING_BREAKS`` at index 0x06, ``ERROR_CLEAR`` bit 1, "Framing status" in :doc:`interface`) now in the RTL of the top. Both levels were rebuilt from source, so every view is new, the GDS included. The pins are the contract: the outline, pins and pin shapes of both abstracts equal release 1.3's, and ``make handoff-check`` compares them with release 1.3's abstracts (``tests/fixtures/release_1_3``). The scan chains were stitched again by the flow, so a chip-level test program must take the chain lengths from the new netlists.
 
 Both levels hold spare gates and scan flip-flops in clusters near their control logic ("Spare cells" in :doc:`spec`), listed in the two inventories of the hand-off. A later change that uses them can be made in the metal layers alone, M1 to M7 at the top and M1 to M5 in a partition with their vias. It reconnects spare inputs from their tie nets to the design's nets and routes the changed nets again, and the chip then needs new masks for those layers only, with the top's and the partition's new views. Such a change cannot add, move or resize a cell, change a cell's threshold flavour, add a register on another clock than its cluster's, add a clock gate or add a pin, and a change in a partition applies to all eight copies. A change beyond that needs a new base. The scripts of an all-layer ECO, as release 1.3 used, are in ``eco/``.
+
+Release 2.1: the batch count ECO
+--------------------------------
+
+Release 2.1 adds the batch count clear and the count-wrapped bit ("Batch count clear and wrap" in :doc:`interface`) by a metal-only ECO on release 2.0's routed top, made from 14 of its spare cells. The partition is release 2.0's, and every one of its views is handed over unchanged. The top's base layers, its cells and their places, its pins and pin shapes, its clock tree and every layer from V5 up are release 2.0's. Only the wires and vias of M1 to M5 change, in the area of the register port and the core registers.
+
+.. list-table:: Masks of release 2.1
+   :header-rows: 1
+
+   * - layers
+     - top
+     - partition
+   * - base layers, from the wells to V0
+     - release 2.0's
+     - release 2.0's
+   * - M1, V1, M2, V2, M3, V3, M4, V4, M5
+     - new
+     - release 2.0's
+   * - V5, M6, V6, M7, V7, M8, V8, M9
+     - release 2.0's
+     - release 2.0's
+
+``make check-masks-batch`` compares the two GDS files layer by layer and gives these masks (r33). ``make handoff`` writes the ECO top's views into ``build/handoff_batch/``, with copies of the partition's: GDS, LEF, Liberty in both modes, both netlists, SPEF, SDC, the spare inventory and the table of spares left in reach of each control register. The top's abstract equals release 2.0's in outline, pins, pin shapes and obstructions. The writer gives its pins in another order, so the read-back compares them pin by pin. The netlists, SPEF, Liberty and SDC are new, since nets changed. A chip that holds release 2.0 needs the new top views and the nine masks above, and keeps everything else.
+
+The scan chains are release 2.0's, with the same lengths and order. The spare flip-flop that holds the wrapped bit is on no chain, so it is a functional register outside scan, and release 2.0's scan patterns must be generated again on the ECO netlist with that flip-flop as an unknown source. The spare inventory marks each used spare with the net it now drives. Of the top's 480 spare gates and flip-flops, 466 remain, and every control register still finds at least 34 gates and 6 flip-flops on its clock within 40 um.
 
 Pins and edges
 --------------
@@ -109,9 +134,9 @@ In functional use ``test_mode`` and ``scan_en`` must be tied or driven to 0.
 Power connection
 ----------------
 
-The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The sign-off runs of r23 measure 0.746% in the top and 0.156% in a partition, 0.902% in all. The chip's drop on the way to the feed points is outside that figure.
+The block has one supply, VDD and VSS, with no power switching. Its supply pins are the straps of its M9 mesh. The chip's grid must reach those straps at points no more than 40 um apart in either direction, because the block's IR analysis feeds it on that grid. The block keeps its own static drop within 2% from those points, shared between the top and the partitions as "Power" in :doc:`spec` describes. The sign-off runs of r34 measure 0.843% in release 2.1's top and 0.135% in a partition, 0.978% in all. The chip's drop on the way to the feed points is outside that figure.
 
-At the typical corner the top's sign-off run gives 258.0 mW on the workload bench (r23, release 1.2), about 0.37 A at 0.7 V. Release 1.1 drew 438.5 mW (r18), before the SRAM clocks were gated. The SRAMs draw most of it, and their figures rest on typical-only views, so the total is an estimate. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
+At the typical corner the top's sign-off run gives 258.5 mW on the workload bench (r34, release 2.1), about 0.37 A at 0.7 V. Release 1.1 drew 438.5 mW (r18), before the SRAM clocks were gated. The SRAMs draw most of it, and their figures rest on typical-only views, so the total is an estimate. The west end, with its four weight banks, has the highest density. The banks and buffers lose their contents when the supply is off.
 
 What the ports need
 -------------------
@@ -197,7 +222,7 @@ The block therefore needs a crosstalk analysis, of the trunk first, before its t
 The partition as a hard block
 -----------------------------
 
-Inside the strip each partition is a hard block of its own, ``dms_partition``, which the top places eight times. This section gives it as a top receives it, from its LEF, its constraints and its sign-off run. Releases 1.1 and 1.2 laid the partition out again, 1.2 with 1,743 hold buffers against 1,384 in 1.1, and it passed sign-off in r23 with +27.5 ps setup, +10.0 ps hold and a clock arrival of 221 ps at SS. The slack at the pin groups and the clock figures below are read from r23's sign-off reports of both levels. Figures from older runs name their run.
+Inside the strip each partition is a hard block of its own, ``dms_partition``, which the top places eight times. This section gives it as a top receives it, from its LEF, its constraints and its sign-off run. Releases 1.1, 1.2 and 2.0 laid the partition out again. Release 2.0's partition, which release 2.1 keeps, passed sign-off with +42.9 ps setup, +8.8 ps hold and a clock arrival of 217 ps at SS (r31, and again in r34). The slack at the pin groups and the clock figures below are read from r34's sign-off reports of the partition and of release 2.1's top. Figures from older runs name their run.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -268,9 +293,9 @@ How these budgets were chosen is in "Port budgets" in :doc:`spec`.
 Slack at the pins
 ~~~~~~~~~~~~~~~~~
 
-Each pin group is timed twice in r23: by the partition's own sign-off run against the budgets above, and by the top's run at the pins of all eight instances, with the partition's timing views. The figures are the worst over the group in the functional mode, setup at SS and hold at FF. They are read from the timing reports of the two runs, which give the worst path to each endpoint. A path that starts at a group (the partition's inputs, and at the top the partitions' outputs) is in those reports only where it is the worst path to its endpoint. For these groups a timer session on r23's layouts, with sign-off's parasitics and written constraints, lists every endpoint that the group reaches. ``make pin-slack`` runs the four sessions and prints the rows of this table and the next with ``scripts/pin_group_slack.py``.
+Each pin group is timed twice in r34: by the partition's own sign-off run against the budgets above, and by the ECO top's run at the pins of all eight instances, with the partition's timing views. The figures are the worst over the group in the functional mode, setup at SS and hold at FF. They are read from the timing reports of the two runs, which give the worst path to each endpoint. A path that starts at a group (the partition's inputs, and at the top the partitions' outputs) is in those reports only where it is the worst path to its endpoint. For these groups a timer session on r34's layouts, with sign-off's parasitics and written constraints, lists every endpoint that the group reaches. ``make pin-slack-batch`` runs the four sessions on release 2.1 (``make pin-slack`` on release 2.0's top) and prints the rows of this table and the next with ``scripts/pin_group_slack.py``.
 
-.. list-table:: Slack at the partition's pins in the functional mode (r23)
+.. list-table:: Slack at the partition's pins in the functional mode (r34)
    :header-rows: 1
 
    * - group
@@ -279,63 +304,63 @@ Each pin group is timed twice in r23: by the partition's own sign-off run agains
      - top run, setup
      - top run, hold
    * - spine buses
-     - +153.9 ps
-     - +12.6 ps
-     - +266.1 ps
-     - +76.5 ps
+     - +152.4 ps
+     - +8.8 ps
+     - +212.0 ps
+     - +91.4 ps
    * - ``rst_n``
-     - +197.9 ps
-     - +18.2 ps
-     - +354.7 ps
-     - +82.8 ps
+     - +184.4 ps
+     - +18.6 ps
+     - +361.8 ps
+     - +109.0 ps
    * - chain inputs
-     - +280.8 ps
-     - +52.5 ps
-     - +342.2 ps
-     - +83.4 ps
+     - +265.1 ps
+     - +65.8 ps
+     - +332.7 ps
+     - +100.3 ps
    * - chain outputs
-     - +43.9 ps
-     - +44.0 ps
-     - +642.1 ps into the merge
-     - +19.2 ps into the merge
+     - +57.9 ps
+     - +42.8 ps
+     - +550.0 ps into the merge
+     - +10.6 ps into the merge
    * - scan inputs
-     - +52.4 ps
-     - +17.5 ps
+     - +72.1 ps
+     - +9.3 ps
      - not timed
-     - +127.9 ps
+     - +135.1 ps
    * - scan outputs
-     - +241.5 ps
-     - +60.8 ps
+     - +249.4 ps
+     - +59.7 ps
      - not timed
-     - +133.5 ps to the ``scan_out`` ports
+     - +125.1 ps to the ``scan_out`` ports
    * - ``partition_id``
-     - +213.7 ps
+     - +141.5 ps
      - not timed
      - tied
      - tied
 
-The reports show a chain input's hold at only 6 of its 66 endpoints, where it is the worst path. The session gives the other 60, and their worst (``chain_in_data[55]``, +52.5 ps) is the table's figure. At the 6 endpoints that both give, the session agrees with sign-off within 0.1 ps. The reports also leave out 20 endpoints of the chain inputs' setup and, at the top, the two chain valid bits into the merge. The session puts those at +410.5 ps or more and at +654.8 ps, so the table keeps the reports' figures there. Every hold path of the partition keeps at least +10.0 ps. In the top's functional mode the scan paths through the partitions are set false for setup, because ``scan_en`` holds every scan input off, and their hold is kept. ``scan_en`` itself is a constant there, so the top's hold figure for the scan inputs is that of ``scan_in``. A scan output ends either at the next partition's ``scan_in``, which the row above counts, or at one of the block's ``scan_out`` ports. In shift every group keeps more than 1.5 ns of setup in the partition's run, ``partition_id`` aside, and hold is the same as in the functional mode.
+The reports show a chain input's hold at only 5 of its 66 endpoints, where it is the worst path. The session gives the other 61, and their worst (``chain_in_data[52]``, +89.3 ps) is above the table's figure, which the reports give. At the 5 endpoints that both give, the session agrees with sign-off within 0.05 ps. At the top the reports leave out 2 of the 130 endpoints that the chain outputs reach, the chain valid bits into the merge, which the session puts at +660.8 ps. Every hold path of the partition keeps at least +8.8 ps. In the top's functional mode the scan paths through the partitions are set false for setup, because ``scan_en`` holds every scan input off, and their hold is kept. ``scan_en`` itself is a constant there, so the top's hold figure for the scan inputs is that of ``scan_in``. A scan output ends either at the next partition's ``scan_in``, which the row above counts, or at one of the block's ``scan_out`` ports. In shift every group keeps more than 1.5 ns of setup in the partition's run, ``partition_id`` aside, and hold is the same as in the functional mode.
 
-The smallest setup margin is at the chain outputs. It is the partition's 164 ps from the hop register to the pin, less its own wire and buffers, and it closes with 43.9 ps. On the top's side the smallest hold is the chain from pair 0 into the merge input registers at FF, 19.2 ps.
+The smallest setup margin is at the chain outputs. It is the partition's 164 ps from the hop register to the pin, less its own wire and buffers, and it closes with 57.9 ps. On the top's side the smallest hold is the chain into the merge input registers at FF, 10.6 ps. The top's figures are those of release 2.1's ECO top, whose changed nets lie in the register port's area, far from the partitions' pins.
 
 Clock
 ~~~~~
 
 The partition has one clock pin, ``clk``, in the middle of the weight bus's pins. Its tree is built with the partition, and the top balances its own tree against the latency that the partition's timing views give.
 
-.. list-table:: Mean clock arrival at the partition's registers, from its ``clk`` pin (r23)
+.. list-table:: Mean clock arrival at the partition's registers, from its ``clk`` pin (r34)
    :header-rows: 1
 
    * - corner
      - arrival
    * - SS
-     - 220.9 ps
+     - 216.8 ps
    * - TT
-     - 157.4 ps
+     - 155.0 ps
    * - FF
-     - 121.2 ps
+     - 120.0 ps
 
-The figures are the same in both modes. Sign-off reports a skew of 16.8 ps across the partition. At SS every register behind a pin is clocked within 7.6 ps of the mean (the worst is a ``u_scales`` register at 228.5 ps), against the limit of 44.5 ps. The slowest clock transition is 34.8 ps at TT.
+The figures are the same in both modes. Sign-off reports a skew of 24.7 ps across the partition. At SS every register behind a pin is clocked within 19.8 ps of the mean (the worst is ``u_requests.skip_1_address[6]`` at 236.6 ps), against the limit of 44.5 ps. The slowest clock transition is 33.0 ps at TT.
 
 Chain pins across a channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -336,11 +336,33 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      - 3,778.5 / 3,928.0 (cells)
      - :doc:`r32_release_2_0`
+   * - r33
+     - dms_top (ECO)
+     - release 2.1's metal-only ECO: the first cone missed setup by 8.7 ps through the carry chain, the final one of 13 spare gates and one spare flip-flop met timing on every new net; checks seen failing, masks M1 to M5, pictures
+     - +14.7 (flow)
+     - 0
+     - +10.1 (flow)
+     -
+     - 0
+     - 3,928.0 (top cells, unchanged)
+     - :doc:`r33_batch_eco`
+   * - r34
+     - both
+     - release 2.1's recorded runs: dms_partition and the ECO top dms_top_batch with --record, SIGNOFF PASS for both, own checks on the ECO top 9 of 9
+     - +42.9 / +12.4
+     - 0
+     - +8.8 / +9.6
+     -
+     - 0
+     - 3,778.5 / 3,928.0 (cells)
+     - :doc:`r34_release_2_1_record`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, for ``dms_partition`` and ``dms_top`` of release 2.0 (r31). Release 1.3's ECO top ``dms_top_framing`` has its rows at commit 9389de5. ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each level's recorded whole run (r31), and ``dms_top_framing_signoff.txt`` those of the ECO top's run in release 1.3's plain ``make signoff`` (r29).
+``signoff.csv`` is written by the sign-off command's ``--record`` and holds the main figures that its record check compares, for ``dms_partition`` and ``dms_top`` of release 2.0 (r31, the partition's recorded again unchanged in r34) and for release 2.1's ECO top ``dms_top_batch`` (r34). Release 1.3's ECO top ``dms_top_framing`` has its rows at commit 9389de5. ``dms_partition_signoff.txt`` and ``dms_top_signoff.txt`` hold the verdict lines of each level's recorded whole run (r31), ``dms_top_batch_signoff.txt`` those of the ECO top's (r34), and ``dms_top_framing_signoff.txt`` those of release 1.3's ECO top in its plain ``make signoff`` (r29).
+
+``r33_changed_after.png`` and ``r33_changed_before.png`` show the area that release 2.1's ECO changed, after it and in release 2.0, with the used spares and the rerouted nets highlighted. ``make eco-batch-pictures`` draws them, and they were reduced for this folder.
 
 The pictures ``dms_partition_placed.png``, ``dms_top_placed.png``, ``dms_top_routed.png``, ``dms_partition_spares.png`` and ``dms_top_spares.png`` are generated: ``make pictures`` draws them from the placed DEFs and the final DEFs and reduces them for this folder. They are of the release 2.0 layouts, r31. The spare pictures draw the macros, the partitions and the highlighted spare cells; the top's other cells are too small to show at that size.
 
-``timing_compare.txt`` is generated too, by ``make timing-compare COMPARE_RUN=r23``. It lists the worst setup and hold paths of both levels as the layout flow's parasitics and sign-off's give them, side by side in the same timer, with sign-off's own figures and the worst hold paths of flat timing.
+``timing_compare.txt`` is generated too, by ``make timing-compare-batch COMPARE_RUN=r34`` on release 2.1's build, with the ECO top in place of release 2.0's. It lists the worst setup and hold paths of both levels as the layout flow's parasitics and sign-off's give them, side by side in the same timer, with sign-off's own figures and the worst hold paths of flat timing.

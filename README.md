@@ -95,18 +95,21 @@ The project needs the installed tools of the chip machine: the synthesis, layout
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command: model self-checks, unit benches (the core registers' bench with its mutant among them), sign-off's lock, design, bench, mutant and coverage checks on both levels, the partition's flow through global and detailed placement, the placed netlist's equivalence with the RTL, the early sign-off runs, and the floorplan, scan and spare cell check of both placed levels |
+| `make check` | the test command: model self-checks, unit benches (the core registers' bench with its mutant among them, the batch count's bench with its eight mutants and the GDS comparison's cases), sign-off's lock, design, bench, mutant and coverage checks on both levels, its lock, design and bench checks on release 2.1's patched copy, the patched model's self-checks and the patched bench on release 2.0's RTL, the partition's flow through global and detailed placement, the placed netlist's equivalence with the RTL, the early sign-off runs, and the floorplan, scan and spare cell check of both placed levels |
 | `make synth-partition synth-top` | synthesis of both levels |
 | `make place-partition views-partition place-top` | floorplan, power grid, scan, placement with the spare cells, and the partition's views for the top |
 | `make final-partition`, `make final-top` | clock tree, routing, hold repair on sign-off's parasitics of the routed layout, fill, GDS, extraction by sign-off's extractor, the final timing, the spare cell inventory and the partition's views for the top |
-| `make signoff` | both levels from the sources to GDS, the sign-off command on `dms_partition` and `dms_top`, and the project's own checks on the routed layouts, flat timing and the spare check among them (`make own-checks OWN_STAGE=final`); `SIGNOFF_FLAGS=--record` records the figures of both |
-| `make handoff` | every hand-off view of both levels, with the spare cell inventories, into `build/handoff/` with a manifest, then `make handoff-check`, which reads each view back and compares both abstracts' outline, pins and pin shapes with release 1.3's |
+| `make signoff` | both levels from the sources to GDS, the sign-off command on `dms_partition` and `dms_top`, and the project's own checks on the routed layouts, flat timing and the spare check among them (`make own-checks OWN_STAGE=final`); then release 2.1's ECO top, the sign-off command on `dms_top_batch` and the own checks on the ECO top (`make own-checks-batch`); `SIGNOFF_FLAGS=--record` records the figures of all three |
+| `make eco-batch` | release 2.1's ECO top from release 2.0's routed top: the patched sources, their synthesis, the cone plan, the route of the planned nets, the splice, the final stage, extraction, timing, GDS, per-net timing and the spare inventory after the ECO (`eco/batch/README.rst`) |
+| `make eco-batch-compare`, `make eco-batch-bench-on-2.0`, `make eco-batch-pictures` | release 2.0's bench on both RTLs with their port traces compared; the patched bench on release 2.0's RTL; pictures of the changed area |
+| `make own-checks-batch` | the own checks on the ECO top: scan shift, four-state reset, spares, flat timing, summed IR drop, the ECO's nets against the plan, and the masks it changes (`make check-masks-batch`) |
+| `make handoff` | every hand-off view of both levels, with the spare cell inventories, into `build/handoff/` with a manifest, and the ECO top's views into `build/handoff_batch/`, then `make handoff-check`, which reads each view back, compares both abstracts' outline, pins and pin shapes with release 1.3's and the ECO top's abstract with release 2.0's |
 | `make bus-plan BUS_PLAN_RUN=NAME` | the bus plan as built, measured on the routed top, into doc/bus_plan_as_built.rst |
-| `make timing-compare COMPARE_RUN=NAME` | the worst setup and hold paths of the flow and of sign-off side by side, into runs/timing_compare.txt |
+| `make timing-compare COMPARE_RUN=NAME` | the worst setup and hold paths of the flow and of sign-off side by side, into runs/timing_compare.txt; `make timing-compare-batch` does the same with the ECO top |
 | `make power-sources` | writes the top's feed points into its sign-off configuration from the power stage |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
 | `python3 scripts/power_breakdown.py build/signoff/LEVEL` | the power of a level's last sign-off run by kind of cell and by unit; `scripts/clock_gating_share.py` gives the share of registers behind a clock gate from a netlist |
-| `make pin-slack` | the partition's pin-group slack and clock figures for the integration notes, from sign-off's reports of both levels and a timer session of each level at SS and FF. It fails on a missing or cut-short report, but a session file that lost lines and still ends in its closing line is not caught |
+| `make pin-slack`, `make pin-slack-batch` | the partition's pin-group slack and clock figures for the integration notes, from sign-off's reports of both levels and a timer session of each level at SS and FF. It fails on a missing or cut-short report, but a session file that lost lines and still ends in its closing line is not caught |
 | `make activity-trace` | the workload bench of both levels with a monitor bound into the RTL, which counts MAC operand, weight bus and SRAM pin toggles by whether the cycle's result is used, into tables under `build/activity/` |
 | `make pictures` | the layout pictures in runs/, those of the spare cells among them |
 | `python3 model/gen_cases.py`, `python3 model/framing_cases.py` | regenerate the test cases in tests/cases/ |
