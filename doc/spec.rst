@@ -513,6 +513,8 @@ The base layers are those up to the cells' own shapes. A metal-only change on re
 
 Such a change cannot add, move or resize a cell or change its threshold flavour, add a register on another clock than its cluster's, add a clock gate, or add a pin to either level. A change in a partition changes all eight copies, so a fix for one copy must decode ``partition_id``. The spine stations and the east margin hold no spares.
 
+Release 2.1's batch count clear was the first such change (``eco/batch/``, r33 and r34). It took 13 gates and one flip-flop from three clusters of the top, each within 16 um of the centre of its connections, where the cone found the terms it needed already made by synthesis: the access decode, the held index and data bits and the count's carry chain. It needed no spare buffer for hold, and its new nets keep at least 192 ps of setup and 36 ps of hold. The reach that it leaves is 34 gates and 6 flip-flops for the least served control register, against 40 and 6 before. Three things it showed about the plan: the flip-flop's QN-only output and missing reset cost an inverter and an AOI around it, the used flip-flop is the first functional register outside scan, and the new wires run on M2 to M5 but the access to moved pins changes M1 and V1 too, so the change cost the nine masks from M1 to M5.
+
 Power
 -----
 
