@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 adds a clear of the batch count and a count-wrapped bit ("Batch count clear and wrap" in :doc:`interface`). A write of ``ERROR_CLEAR`` with bit 2 at 1 sets the batch count, ``STATUS`` bits 31:16, to 0, and ``STATUS`` bit 4 tells that the count has passed from 0xFFFF to 0. The ISP firmware reads the count once a frame and can now restart it without a core reset. Every other port and register behaves as in release 2.0.
+
+The change is a metal-only ECO on release 2.0's routed top, made from 14 of the top's spare cells. Release 2.0's sources, flow and databases are unchanged, and ``make`` still rebuilds them: the patches in ``eco/batch/`` are applied to a copy of the sources, and the ECO's stages work on a copy of release 2.0's final top (``make eco-batch``, ``eco/batch/README.rst``). The partition and its views are release 2.0's. The ECO top has its own sign-off configuration, ``signoff/dms_top_batch.toml``, with the top's locked limits, a ``[frozen]`` table that starts from release 2.0's routed top and holds its ports, pins, pin order, outline, base layers, clock tree and every layer from V5 up, no exception, and goals of no added, removed, moved or resized cell and at most the plan's 37 rerouted nets, with no margin.
+
+Release 2.1 is commit 0d0ef9a, which holds the recorded figures of its run r34. One plain ``make signoff`` of that commit, with no flags, from a fresh clone into an empty build folder ran for 6,328 s and exited 0 (run r35). It rebuilt both levels of release 2.0 and the ECO top, whose final DEFs and GDS equal r34's byte for byte, and gave SIGNOFF PASS for ``dms_partition``, ``dms_top`` and ``dms_top_batch`` with the record check comparing and the goals met, and every own check passed. ``make handoff`` from the same build wrote 28 files of release 2.0 and 29 of release 2.1 and read each one back:
+
+.. code-block:: text
+
+   SIGNOFF PASS dms_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   15 passed, 0 failed
+   SIGNOFF PASS dms_top_batch: 31 passed; not applicable: antenna, rebuilt, faults
+   9 passed, 0 failed
+   PASS handoff_manifest: 29 files as listed
+   lef_compare: PASS, dms_top: 240 of 240 pins with 4628 shapes compared, written in another order; 30 obstruction lines
+   15 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (r31)
+     - 2.1 (r34)
+   * - setup at SS, partition / top (sign-off)
+     - +42.9 / +17.0 ps
+     - +42.9 / +12.4 ps
+   * - hold at FF, partition / top (sign-off)
+     - +8.8 / +9.6 ps
+     - +8.8 / +9.6 ps
+   * - flat timing, setup at SS / hold at FF
+     - +15.1 / +9.9 ps
+     - +14.7 / +10.1 ps
+   * - static IR drop, partition / top / summed
+     - 0.135% / 0.843% / 0.978%
+     - 0.135% / 0.843% / 0.978%
+   * - power on the workload bench, TT, strip
+     - 258.5 mW
+     - 258.5 mW
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted (goal at most 37)
+     -
+     - 37
+   * - masks changed at the top
+     -
+     - M1 to M5 and V1 to V4; the base layers and V5 to M9 are release 2.0's
+   * - spares used, by kind
+     -
+     - 4 NOR2x1, 4 NAND2x1, 3 INVx1, 1 AOI21x1, 1 AO22x1, 1 SDFHx1 (14 of 480)
+   * - spares left at the top
+     - 400 gates, 80 flip-flops
+     - 387 gates (39 AO22x1, 39 AOI21x1, 40 BUFx2, 77 INVx1, 56 NAND2x1, 56 NOR2x1, 20 OA21x2, 40 OAI21x1, 20 XOR2x1), 79 flip-flops
+   * - least spares within 40 um of a control register, gates / flip-flops
+     - 40 / 6
+     - 34 / 6
+   * - functional registers outside scan
+     - 0
+     - 1 (the wrapped bit)
+   * - batch cycles
+     - 61,635
+     - 61,635
+
+The partition's column is release 2.0's layout signed off again in r34, with the figures of r31. The top's setup is 4.6 ps below release 2.0's on the same path, ``rgb_ready`` into the merge, cell for cell. The top's port budgets count from the ``clk`` register nearest the mean clock arrival, and after the ECO that is another register, 4.4 ps later, while an ECO wire beside ``rgb_ready``'s buffer adds 0.2 ps (r34). Why the reference moved was not traced further. The cell count of 13,155 is that of the patched RTL synthesized afresh, the reference of the equivalence proof, and the ECO top holds release 2.0's 22,876 cells.
+
+What changed since 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``eco/batch/`` holds the release: the RTL, model, bench and design patches, the unit bench of the changed sequencer with eight mutants, the cone (13 spare gates and one spare flip-flop, ``cone.txt``), its generated plan, the routing of the planned nets with every other net held, the splice into release 2.0's DEF, the final stage, and the bench ``dms_wrap_tb`` that deposits the count near its wrap (``eco/batch/README.rst``, ``eco/batch/TESTS.rst``).
+- The ECO starts from release 2.0's top as ``make final-top`` rebuilds it, and stops if the rebuild differs from the checksums in ``eco/batch/released.sha256``.
+- ``make signoff`` signs off the ECO top as well, and ``make own-checks-batch`` runs the scan shift, four-state, spare, flat timing and summed IR drop checks on it, with the net comparison against the plan, the layer-by-layer GDS comparison (``scripts/gds_layers.py``) and the wrap at gate level. CI runs the patched copy's lock, design and bench checks, the patched model's self-checks, the patched bench on release 2.0's RTL and the wrap on the patched RTL.
+- ``make handoff`` writes the ECO top's views into ``build/handoff_batch/`` with the spare inventory after the ECO, which gives the net that each used spare drives, and a table of the spares left in reach of each control register. The read-back compares the ECO top's abstract with release 2.0's pin by pin.
+- ``signoff/dms_top_framing.toml`` is removed (see release 2.0), and the unit benches take only the case folders that hold a bench case.
+- A fourth design review, of the ECO plan alone, found 17 items. Their fixes and what stays open are in :doc:`design_review`.
+- The partition's pin-group slack in the integration notes and ``runs/timing_compare.txt`` are measured again on release 2.1's build (r34). They were release 1.2's.
+
+How the change is covered:
+
+- Release 2.0's eleven bench runs give the same port traces on release 2.0's RTL and on the patched RTL, but for ``STATUS`` bits 31:16 in ``framing_count``, whose ``ERROR_CLEAR`` writes set bit 2 (r33).
+- The patched bench's run ``batch_count`` checks a clear in traffic, a clear and a read swept across a completion, the eight clear combinations, bit 2 written to the 255 other indexes, both resets alone and at minimum length from a random start, and a clear carried out twice. On release 2.0's RTL it and ``framing_count`` fail, and every other run passes.
+- The unit bench takes the sequencer through 262,202 completions and three wraps, and catches its eight mutants.
+- ``dms_wrap_tb`` reads ``STATUS`` bit 4 through a wrap, the clears, both resets and clears meeting a completion from high counts, on the patched RTL and on the ECO netlist, and fails on release 2.0's netlist, on the ECO netlist with one reset pin put back and on three RTL mutants.
+- Sign-off's equivalence proof compares the ECO's netlist with the patched RTL synthesized afresh, and failed on a copy with one reset pin put back (r33). Its gate simulation runs the patched bench on the ECO's netlist.
+
+What stays open in 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The spare flip-flop that holds the wrapped bit is outside scan. No scan patterns were generated for release 2.1, so the coverage that it and the four gates around it cost is not measured.
+- The count reaches 0xFFFF at the ports only by a deposit, never by 65,535 completions, and the ECO netlist's timing is not simulated.
+- No run at the ports makes a synchronized core reset meet a completion or a clear. Only the unit bench does, with a one-cycle reset.
+- The trace comparison lets ``STATUS`` bits 31:16 differ over the whole of every run, not only after the first bit 2 clear.
+- The reason why the top's port budget reference moved with the ECO is not traced.
+- What release 2.0 left open stands, the IR drop fix in the bank channels among it, except the pin-slack figures, which are now measured.
+
 Release 2.0
 -----------
 

@@ -356,6 +356,16 @@ One row for each run that decided something, newest last. Timing is at the slow 
      - 0
      - 3,778.5 / 3,928.0 (cells)
      - :doc:`r34_release_2_1_record`
+   * - r35
+     - both
+     - release 2.1: plain make signoff of 0d0ef9a from a clean clone, 6,328 s, exit 0: SIGNOFF PASS for dms_partition, dms_top and dms_top_batch with the record check, own checks 15 of 15 and 9 of 9; make handoff 15 of 15
+     - +42.9 / +12.4
+     - 0
+     - +8.8 / +9.6
+     -
+     - 0
+     - 3,778.5 / 3,928.0 (cells)
+     - :doc:`r35_release_2_1`
 
 The checks that the project writes were each seen to fail once on a bad input, as :doc:`r05_checks_seen_failing` and :doc:`r06_own_checks` record.
 

@@ -6,23 +6,33 @@ The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec
 
 ## Status
 
+Release 2.1 adds a clear of the batch count and a count-wrapped bit: a write of `ERROR_CLEAR` with bit 2 at 1 sets the batch count (`STATUS` bits 31:16) to 0, and `STATUS` bit 4 tells that the count has passed from 0xFFFF to 0 ("Batch count clear and wrap" in [doc/interface.rst](doc/interface.rst)). It is a metal-only ECO on release 2.0's routed top, made from 14 of the top's spare cells: no cell was added, removed, moved or resized, 37 nets were rerouted as the cone plan gave in advance, and only the masks M1 to M5 and V1 to V4 of the top change. The partition and every one of its views are release 2.0's. Release 2.0's sources, flow and databases are unchanged, and the ECO's patches and stages are in [eco/batch/](eco/batch/README.rst). Release 2.1 is commit 0d0ef9a, which holds the recorded figures of its run r34: SIGNOFF PASS for `dms_partition` and for the ECO top `dms_top_batch`, whose configuration freezes release 2.0's ports, pins, outline, base layers, clock tree and every layer from V5 up, and every own check on the ECO top passed. One plain `make signoff` of that commit, with no flags, from a fresh clone into an empty build folder gave SIGNOFF PASS for `dms_partition`, `dms_top` and `dms_top_batch`, each with sign-off's record check comparing and its goals met, and every own check passed, 15 of 15 and 9 of 9 on the ECO top (run r35, 6,328 s); `make handoff` from the same build wrote and read back both folders of views, release 2.1's with the spare inventory after the ECO, its abstract equal to release 2.0's.
+
+![The area that the ECO changed, with the used spares and the rerouted nets highlighted](runs/r33_changed_after.png)
+
 Release 2.0 is a new base for both levels. Its function at the ports is release 1.3's, with the record of framing breaks on the tile stream (`STATUS` bit 3, `FRAMING_BREAKS` at index 0x06, cleared by `ERROR_CLEAR` bit 1) now in the top's RTL, and both levels hold spare gates and scan flip-flops in their base layers, so that the next small change can be made in the metal layers alone. A flow stage puts them in clusters where the control logic was placed: every control register finds at least 20 gates and 4 flip-flops on its own clock within 40 um at the top, and 10 gates and 2 flip-flops in a partition ("Spare cells" in [doc/spec.rst](doc/spec.rst)). Both levels were rebuilt from source, and their abstracts keep release 1.3's outline, pins and pin shapes. Release 2.0 is commit 8719a98, which holds the recorded figures of its run r31. One plain `make signoff` of it, with no flags, from a fresh clone into an empty build folder gave SIGNOFF PASS for `dms_partition` and `dms_top`, each with sign-off's record check comparing and its goals met, and every own check passed (run r32, 5,835 s); `make handoff` from the same build wrote and read back every view and both spare inventories, with both abstracts' pins equal to release 1.3's.
 
 ![The top's final layout with its 580 spare cells highlighted, near the register port, the core registers and the merge](runs/dms_top_spares.png)
 
-| figure | 1.3 (r26, r27, r29) | 2.0 (r31) |
-| --- | --- | --- |
-| setup at SS, partition / top (sign-off) | +27.5 / +11.6 ps | +42.9 / +17.0 ps |
-| hold at FF, partition / top (sign-off) | +10.0 / +8.4 ps | +8.8 / +9.6 ps |
-| flat timing, setup at SS / hold at FF | +10.8 / +8.3 ps | +15.1 / +9.9 ps |
-| static IR drop, top / summed | 0.749% / 0.905% | 0.843% / 0.978% |
-| power, workload bench, TT, partition / strip | 27.5 / 258.0 mW | 27.5 / 258.5 mW |
-| cell area, partition / top | 3,766.8 / 3,933.8 um2 | 3,778.5 / 3,928.0 um2 |
-| cells synthesized, partition / top | 20,468 / 13,082 | 20,468 / 13,070 |
-| cells placed and routed, partition / top | 23,987 / 23,214 | 24,096 / 22,876 |
-| spares, partition: clusters / gates / flip-flops / ties | none | 6 / 60 / 12 / 18 |
-| spares, top: clusters / gates / flip-flops / ties | none | 20 / 400 / 80 / 100 |
-| batch cycles | 61,635 | 61,635 |
+| figure | 1.3 (r26, r27, r29) | 2.0 (r31) | 2.1 (r34) |
+| --- | --- | --- | --- |
+| setup at SS, partition / top (sign-off) | +27.5 / +11.6 ps | +42.9 / +17.0 ps | +42.9 / +12.4 ps |
+| hold at FF, partition / top (sign-off) | +10.0 / +8.4 ps | +8.8 / +9.6 ps | +8.8 / +9.6 ps |
+| flat timing, setup at SS / hold at FF | +10.8 / +8.3 ps | +15.1 / +9.9 ps | +14.7 / +10.1 ps |
+| static IR drop, top / summed | 0.749% / 0.905% | 0.843% / 0.978% | 0.843% / 0.978% |
+| power, workload bench, TT, partition / strip | 27.5 / 258.0 mW | 27.5 / 258.5 mW | 27.5 / 258.5 mW |
+| cell area, partition / top | 3,766.8 / 3,933.8 um2 | 3,778.5 / 3,928.0 um2 | 3,778.5 / 3,928.0 um2 |
+| cells synthesized, partition / top | 20,468 / 13,082 | 20,468 / 13,070 | 20,468 / 13,155 (the patched RTL, for the equivalence proof) |
+| cells placed and routed, partition / top | 23,987 / 23,214 | 24,096 / 22,876 | 24,096 / 22,876 |
+| ECO: cells added, removed, moved, resized / nets rerouted | | | 0, 0, 0, 0 / 37 (plan 37) |
+| masks changed at the top | | all | M1 to M5, V1 to V4 |
+| spares, partition: clusters / gates / flip-flops / ties | none | 6 / 60 / 12 / 18 | 6 / 60 / 12 / 18 |
+| spares, top: clusters / gates / flip-flops / ties | none | 20 / 400 / 80 / 100 | 20 / 400 / 80 / 100 |
+| spares used at the top | | | 4 NOR2x1, 4 NAND2x1, 3 INVx1, 1 AOI21x1, 1 AO22x1, 1 SDFHx1 |
+| spares left at the top: gates / flip-flops / least in reach of a control register | | 400 / 80 / 40 and 6 | 387 (39 AO22x1, 39 AOI21x1, 40 BUFx2, 77 INVx1, 56 NAND2x1, 56 NOR2x1, 20 OA21x2, 40 OAI21x1, 20 XOR2x1) / 79 SDFHx1 / 34 and 6 |
+| batch cycles | 61,635 | 61,635 | 61,635 |
+
+The 2.1 column comes from r34 (sign-off of the partition and the ECO top, and the own checks on the ECO top) at commit 0d0ef9a, and the ECO's counts from its sign-off goals and the cone plan ([eco/batch/plan.rst](eco/batch/plan.rst)). The partition's figures are release 2.0's layout signed off again. The top's setup fell 4.6 ps in sign-off with the path unchanged: its port budgets count from the register nearest the mean clock arrival, which moved 4.4 ps later with the ECO (r34). The spare flip-flop that holds the wrapped bit is outside scan, so release 2.0's scan patterns must be generated again, and none were. [doc/release.rst](doc/release.rst) lists what changed and what stays open, and [doc/design_review.rst](doc/design_review.rst) the fourth review's findings on the ECO plan.
 
 The summed IR drop rose by 0.073 points: the top's worst point is a clock leaf buffer at the far end of the north bank channel, where the grid has few straps. Moving such buffers onto a strap would mend it, and is not done in this release. [doc/release.rst](doc/release.rst) lists what changed and what stays open.
 
@@ -63,8 +73,8 @@ RTL freeze was declared at commit 1f22a00. The RTL has changed twice since: in 3
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps | partition +42.9 ps, top +17.0 ps (sign-off); flat +15.1 ps | r31 |
-| hold, FF corner | 0 ps | partition +8.8 ps, top +9.6 ps (sign-off); flat +9.9 ps | r31 |
+| core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps | partition +42.9 ps, top +12.4 ps (sign-off, release 2.1's ECO top; release 2.0's +17.0 ps in r31); flat +14.7 ps | r34 |
+| hold, FF corner | 0 ps | partition +8.8 ps, top +9.6 ps (sign-off, release 2.1); flat +10.1 ps | r34 |
 | batch of eight tiles | at most 80,000 cycles | 61,635 cycles | bench `+test=workload`, r23 |
 | weight broadcast, bank to every lane weight register | at most 6 cycles, same in all eight | 5 cycles, same in all eight | latency bench, r23 |
 | result chain, farthest tile to the output port register | at most 7 cycles | 5 cycles | latency bench, r23 |
@@ -72,12 +82,12 @@ RTL freeze was declared at commit 1f22a00. The RTL has changed twice since: in 3
 | channels between partitions | at most 10 um | 9.936 um | r23 |
 | partition utilization | 53% | 54.0% with the spares, 53.9% without (cells and SRAMs over the outline, routed) | r31 |
 | outline | about 4:1, die area goals 14,930 and 173,530 um2 | 832.464 x 208.44 um, 3.99:1; 14,928 and 173,519 um2 | r23 |
-| static IR drop | 2% in all, 0.3% in a partition | partition 0.135%, top 0.843%, summed 0.978% (sign-off, own check) | r31 |
+| static IR drop | 2% in all, 0.3% in a partition | partition 0.135%, top 0.843%, summed 0.978% (sign-off, own check, release 2.1) | r34 |
 | cells in a partition | 52,000, and about 20,300 planned (26,000 at first) | 20,468 synthesized | r31 |
 | top cells of its own | 28,000, and about 13,000 planned (14,000 at first) | 13,070 synthesized | r31 |
 | cells in the strip | about 175,400 planned (222,000 at first) and 60 SRAMs | 176,814 synthesized and 60 SRAMs | r31 |
-| power at the typical corner | 334 to 434 mW planned; goals of at most 395 mW for the strip and 30 mW for a partition | 258.5 mW on the workload bench, 27.5 mW a partition (estimate) | r31 |
-| flat timing with extracted parasitics | both levels, both modes, SS and FF | passes: setup +15.1 ps (func, SS), hold +9.9 ps (FF) | r31 |
+| power at the typical corner | 334 to 434 mW planned; goals of at most 395 mW for the strip and 30 mW for a partition | 258.5 mW on the workload bench, 27.5 mW a partition (estimate, release 2.1) | r34 |
+| flat timing with extracted parasitics | both levels, both modes, SS and FF | passes with release 2.1's ECO top: setup +14.7 ps (func, SS), hold +10.1 ps (FF) | r34 |
 
 The plan's cell estimate was high. A partition synthesized to 20,306 standard cells at RTL freeze against 26,000, and the top to 12,982 of its own against 14,000, so the strip held about 175,400 cells against 222,000, with the 60 SRAMs as planned. The planned size is now about 20,300 cells a partition and 175,400 for the strip. With the SRAM clock gates of release 1.2 the counts are 20,468 and 13,066. In a partition the difference lies in the logic and the buffers, and its cells are fewer but larger than the plan's 0.13 um2 each. The top's estimate held about 1,000 spine repeaters that the layout adds after synthesis (1,040 planned trunk repeaters now). "Cell counts" in the specification compares them by kind.
 
