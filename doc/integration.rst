@@ -145,7 +145,7 @@ The chip's logic around the block must meet the budgets in "Port budgets" in :do
 
 On the tile stream the source must follow the valid/ready rules in :doc:`interface`. It must mark frames correctly, with ``raw_first`` on a frame's first beat and ``raw_last`` on its last, and every frame must be a whole number of 256-beat tiles. A broken frame is not fatal. The engine discards the incomplete tile and waits for the next ``raw_first`` (see "Frame recovery" in :doc:`interface`).
 
-The front end must tolerate long back pressure. In steady state the engine takes the 2,048 beats of a batch as fast as they come, at most one per cycle, and then holds ``raw_ready`` at 0 for up to about 60,000 cycles (about 53 us) until an input buffer is free again. The average input rate is one batch in 61,635 cycles, as the sustained workload bench measures it.
+The front end must tolerate long back pressure. In steady state the engine takes the beats of a batch at one per cycle, apart from the cycles given in "Back pressure" in :doc:`interface` (2,057 cycles for a frame of eight tiles offered to an idle engine), and then holds ``raw_ready`` at 0 for up to about 60,000 cycles (about 53 us) until an input buffer is free again. The average input rate is one batch in 61,635 cycles, as the sustained workload bench measures it.
 
 The output stream delivers 1,024 beats per batch of eight tiles. The sink can hold ``rgb_ready`` at 0 for a long time without harm. Only once the next batch reaches its head layer, about 60,000 cycles after it starts, does the engine wait for the previous batch to drain.
 
@@ -201,7 +201,7 @@ As an example, the descriptor of enc1a goes into word 1008 as follows. The layer
 
 The shift comes with the trained weights, so it is not fixed here. The head layer's descriptor in word 1018 is the only one with the last-layer bit (bit 22 of ``BANK_DATA4``).
 
-To change the program later, write 0 to ``CONTROL``, poll ``STATUS`` until busy (bit 0) is 0, load the new words and write 1 to ``CONTROL`` again. The batch in flight finishes with the old program. Tiles that arrive in the meantime are loaded until both input buffers hold a waiting batch, and then ``raw_ready`` stays at 0 until the run bit is set again.
+To change the program later, write 0 to ``CONTROL``, poll ``STATUS`` until busy (bit 0) is 0, load the new words and write 1 to ``CONTROL`` again. The batch in flight finishes with the old program. Tiles that arrive in the meantime are loaded until both input buffers hold a waiting batch and the next two beats wait behind the port, and then ``raw_ready`` stays at 0 until the run bit is set again.
 
 Crosstalk
 ---------

@@ -139,12 +139,12 @@ After a core reset the engine accepts beats and discards them until one arrives 
 - ``raw_last`` on a beat that is not the last beat of a tile. The incomplete tile is discarded.
 - ``raw_first`` on any beat but the first of a frame. The incomplete tile, if any, is discarded, and this beat starts a new frame at once, so no beat of the new frame is lost.
 
-In both cases the complete tiles of the open batch close as the last batch of the cut frame, and its last output beat carries ``rgb_last``. If the cut leaves the open batch with no complete tile, the cut frame's output ends without ``rgb_last``. While hunting, ``raw_ready`` is 1 and every beat without ``raw_first`` is dropped. A frame that ends normally, with ``raw_last`` on a tile's last beat, also leaves the engine hunting, so beats between frames are dropped until the next ``raw_first``. A beat with both ``raw_first`` and ``raw_last`` starts a frame and breaks it at once, so nothing of that frame comes out.
+In both cases the complete tiles of the open batch close as the last batch of the cut frame, and its last output beat carries ``rgb_last``. If the cut leaves the open batch with no complete tile, the cut frame's output ends without ``rgb_last``. While hunting, every beat without ``raw_first`` is dropped, one per cycle. A break or a frame's end takes effect when the dispatcher reaches that beat, after the beats held ahead of it. A frame that ends normally, with ``raw_last`` on a tile's last beat, also leaves the engine hunting, so beats between frames are dropped until the next ``raw_first``. A beat with both ``raw_first`` and ``raw_last`` starts a frame and breaks it at once, so nothing of that frame comes out.
 
 Back pressure
 ~~~~~~~~~~~~~
 
-``raw_ready`` is 0 while the engine holds beats that it cannot yet pass on. That happens when a tile would start into an input buffer that is still in use. Each partition has two input buffers, and a batch loads into one of them in all eight partitions. The first batch after a core reset uses buffer 0. The next batch loads into the other one, and a buffer is free again once the batch that computes from it has finished its last layer and the batch before it has been drained from the partitions. For a program that ends with a head layer the second condition already holds, because the head layer waits for that drain. ``raw_ready`` is also 0 until the engine has left reset.
+Behind the port the engine has room for two beats, and ``raw_ready`` is 0 while both are full. The dispatcher passes on one beat per cycle, but spends one more cycle on every beat with ``raw_first`` and on every tile start, while the tile start command goes out (two if a batch start takes the command bus in that cycle), and it stops at a tile that would start into an input buffer that is still in use. A frame of eight tiles offered at full rate to an idle engine therefore takes 2,057 cycles for its 2,048 beats. Each partition has two input buffers, and a batch loads into one of them in all eight partitions. The first batch after a core reset uses buffer 0. The next batch loads into the other one, and a buffer is free again once the batch that computes from it has finished its last layer and the batch before it has been drained from the partitions. For a program that ends with a head layer the second condition already holds, because the head layer waits for that drain. ``raw_ready`` is also 0 until the engine has left reset.
 
 Output stream
 -------------
@@ -234,7 +234,7 @@ Framing status
 
 Release 1.3 adds a record of the framing breaks, made as an ECO on the release 1.2 layout. A framing break is one of the two cases in "Frame recovery": ``raw_last`` on a beat that is not the last beat of a tile, or ``raw_first`` on any beat but the first of a frame. Every break sets the framing bit, ``STATUS`` bit 3, and adds 1 to ``FRAMING_BREAKS``. A beat that carries both ``raw_first`` and ``raw_last`` is one break, whether it arrives in a frame or while the engine hunts. Beats that the engine drops while it hunts, between frames or after a reset, are not breaks. The bit stays set and the count keeps counting until a write of ``ERROR_CLEAR`` with bit 1 at 1 or a core reset. The count stops at 0xFFFF and does not wrap.
 
-The count is kept in ``clk`` cycles. The break is counted in the cycle after the beat that the dispatcher takes as a break, and the clear acts in the cycle in which the core carries out the ``ERROR_CLEAR`` write. The cases that can meet are these:
+The count is kept in ``clk`` cycles. The break is counted in the cycle after the beat that the dispatcher takes as a break, and the clear acts in the cycle in which the core carries out the ``ERROR_CLEAR`` write. A break on a beat that waits behind the port is counted when the dispatcher reaches that beat. The cases that can meet are these:
 
 .. list-table:: Meeting cases of the framing status
    :header-rows: 1
