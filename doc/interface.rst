@@ -176,7 +176,7 @@ Register port
 
 The port uses a four-phase handshake on ``reg_clk``. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four until ``reg_ack`` is 1. The engine raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until the host drops ``reg_req``. The engine then drops ``reg_ack``, and the host may start the next access once it has seen ``reg_ack`` at 0.
 
-Registers in the core domain are reached through a crossing into ``clk``. An access to them takes about 6 ``reg_clk`` cycles. It is acknowledged only after the core has carried it out, and it waits while the core is in reset. Accesses to the register-domain registers take 2 cycles.
+Registers in the core domain are reached through a crossing into ``clk``. An access to them takes 5 to 7 ``reg_clk`` cycles, counted from the ``reg_clk`` edge that launches ``reg_req`` to the first edge that samples ``reg_ack`` at 1. It is acknowledged only after the core has carried it out, and it waits while the core is in reset and for 7 ``clk`` cycles after the core leaves reset. Accesses to the register-domain registers take 2 cycles, counted the same way.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -401,7 +401,7 @@ Each reset passes through a two-stage synchronizer in its own domain, with no as
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - 2 synchronizer stages and the front end's state
 
-A core reset clears the dispatcher, the sequencer, the merge and every partition's control, and clears the run bit, the error bit, the batch count and, from release 1.3, the framing bit and ``FRAMING_BREAKS``, and from release 2.1 the count-wrapped bit. The banks and the SRAMs inside the partitions keep their contents. The engine then hunts for ``raw_first``, and an output frame in flight is cut off without ``rgb_last``. A core-domain access that is in flight when a core reset arrives is acknowledged once the reset ends. It was carried out either before the reset, which then clears what it set in the core's registers, or after it, and the host cannot tell which. After a core reset the host should therefore write ``CONTROL`` again. A ``BANK_WRITE`` in flight has written its word in either case, because the banks are not reset.
+A core reset clears the dispatcher, the sequencer, the merge and every partition's control, and clears the run bit, the error bit, the batch count and, from release 1.3, the framing bit and ``FRAMING_BREAKS``, and from release 2.1 the count-wrapped bit. The banks and the SRAMs inside the partitions keep their contents. The engine then hunts for ``raw_first``, and an output frame in flight is cut off without ``rgb_last``. A core-domain access that is in flight when a core reset arrives is acknowledged in the first 3 ``reg_clk`` cycles of the reset if the core carried it out before the reset took hold and the register side had already taken its acknowledge, or else once the reset ends. An access acknowledged during the reset was carried out before it, and the reset clears what it set in the core's registers. An access acknowledged after the reset was carried out after it, and may have been carried out before it as well. After a core reset the host should therefore write ``CONTROL`` again. A ``BANK_WRITE`` in flight has written its word in either case, because the banks are not reset.
 
 A register-domain reset alone clears the front end and drops ``reg_ack``. It leaves every core-domain register, the framing bit, ``FRAMING_BREAKS``, the batch count and the count-wrapped bit among them. The staging word and the payload of a crossing are not reset, so a crossing in flight completes in the core with its old data or not at all. The host must restart its access after the reset.
 
