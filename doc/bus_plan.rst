@@ -38,7 +38,7 @@ Buses
    * - reset
      - 1 (the partitions' ``rst_n``)
      - east
-     - the top's reset output register, fed by the core reset synchronizer
+     - the core reset synchronizer's output
      - S0, then S1 or a local station
      - input registers of all eight partitions
    * - result chains
@@ -54,7 +54,7 @@ Buses
      - clock buffers, no registers
      - every station and each partition's ``clk`` pin
 
-The four eastbound register buses share every station, so each of them takes four edges from the top's output register to the partition's input register, in all eight partitions (``SPINE_STAGES`` = 2). This keeps the weight broadcast in lockstep, keeps a tile start command ahead of the beats that follow it, and takes all eight partitions out of reset in the same cycle.
+The four eastbound register buses share every station, so each of them takes four edges from the register that launches it to the partition's input register, in all eight partitions (``SPINE_STAGES`` = 2). This keeps the weight broadcast in lockstep, keeps a tile start command ahead of the beats that follow it, and takes all eight partitions out of reset in the same cycle.
 
 Stations
 --------
@@ -70,7 +70,7 @@ Stations
    * - 1
      - output registers
      - about 65, where the banks' pin channel opens onto the spine
-     - bank read data, dispatcher, merge, reset synchronizer
+     - bank read data, dispatcher, merge; the reset is launched by the core reset synchronizer's second stage in their place
      - S0
    * - 2
      - S0

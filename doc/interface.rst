@@ -396,7 +396,7 @@ Each reset passes through a two-stage synchronizer in its own domain, with no as
      - derivation
    * - ``rst_n``
      - 16 ``clk`` cycles, with ``clk`` running
-     - 2 synchronizer stages, the top's output register, 2 spine stages, the partition's input register and the 4-stage result chain, 10 in all, with room to spare
+     - 2 synchronizer stages, 2 spine stages, the partition's input register and the 4-stage result chain, 9 in all, with room to spare
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - 2 synchronizer stages and the front end's state

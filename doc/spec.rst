@@ -252,7 +252,7 @@ Each reset pin enters a plain two-stage synchronizer in its own domain (``dms_re
 
 ``raw_ready`` and ``rgb_valid`` are ANDed after their port registers with the core synchronizer's output, and ``reg_ack`` with the register domain's. No transfer completes while the logic behind a port is in reset.
 
-The core reset reaches the partitions along the same path as a command, from the top's reset output register through S0, then S1 or a local station, to each partition's input register. All eight partitions enter and leave reset in the same cycle, four cycles after the top's own logic. That is the delay of a command too, so a command that the top sends in its first cycle after reset reaches partitions that have already left it.
+The core reset reaches the partitions from the core reset synchronizer's output through S0, then S1 or a local station, to each partition's input register. All eight partitions enter and leave reset in the same cycle, three cycles after the top's own logic. A command takes one cycle more, through the command output register, so a command that the top sends in its first cycle after reset reaches partitions that have already left it, with a cycle to spare.
 
 The minimum lengths follow from the deepest state that each reset must clear:
 
@@ -263,13 +263,13 @@ The minimum lengths follow from the deepest state that each reset must clear:
      - what it must cover
      - cycles
    * - ``rst_n``
-     - 2 synchronizer stages, then 4 registers from the top to the partitions' logic (reset output register, S0, S1 or a local station, partition input register), then 4 result chain registers. The merge must still be in reset when the last word that the partitions sent before their own reset took hold arrives at its input.
-     - 10, specified as 16 ``clk`` cycles
+     - 2 synchronizer stages, then 3 registers from the top to the partitions' logic (S0, S1 or a local station, partition input register), then 4 result chain registers. The merge must still be in reset when the last word that the partitions sent before their own reset took hold arrives at its input.
+     - 9, specified as 16 ``clk`` cycles
    * - ``reg_rst_n``
      - 2 synchronizer stages, then the 2 stages of the acknowledge returning from the core, so that an acknowledge in flight cannot complete the host's next access.
      - 4 ``reg_clk`` cycles
 
-Each clock must run throughout its reset. The 16-cycle core figure leaves 6 cycles to spare. The outcome of each reset alone, of both together, and of a reset in the middle of a register access, is given in "Resets" in :doc:`interface`. In short, a core reset clears the dispatcher, sequencer, merge and every partition's control, clears the run bit, the error bit and the batch count, and cuts off an output frame in flight without ``rgb_last``. The banks and the partitions' SRAMs keep their contents. A register-domain reset clears only the front end, and the host must restart its access.
+Each clock must run throughout its reset. The 16-cycle core figure leaves 7 cycles to spare. The outcome of each reset alone, of both together, and of a reset in the middle of a register access, is given in "Resets" in :doc:`interface`. In short, a core reset clears the dispatcher, sequencer, merge and every partition's control, clears the run bit, the error bit and the batch count, and cuts off an output frame in flight without ``rgb_last``. The banks and the partitions' SRAMs keep their contents. A register-domain reset clears only the front end, and the host must restart its access.
 
 The run bit (``CONTROL`` bit 0) lives in the core domain and resets to 0, so after a reset no batch starts until the host has loaded the program and set it. Clearing it lets the batch in flight finish, and busy falls at the end of that batch's last layer. A bank access while busy is acknowledged without effect and sets the sticky error bit, so the register port never waits on the engine. To change the program, the host clears run, waits for busy to fall, loads the banks and sets run again.
 
