@@ -127,7 +127,7 @@ Clocks and resets
 
 The port budgets in "Port budgets" in :doc:`spec` count from these mean arrivals, not from the clock port. At SS, for example, a tile stream input with its 355 ps budget may arrive up to 628 + 355 = 983 ps after the edge at the ``clk`` port, and hold counts from the same point, so it must not change before about 628 ps after that edge. The arrivals move with every layout, so the chip should take them from the hand-off SDC of the release it uses.
 
-``rst_n`` and ``reg_rst_n`` are active low and may change at any time. Each must stay low for at least its minimum length from "Resets" in :doc:`interface`, with its clock running throughout. Either may be used alone. At power-up both resets must be held until both clocks run, because no output is defined before a reset has acted once. The front end should keep ``raw_valid`` at 0 and the host should keep ``reg_req`` at 0 until then. What each reset clears is listed in "Resets" in :doc:`interface`. The weight banks survive a core reset, so the program need not be loaded again afterwards, but the run bit is cleared and must be set again.
+``rst_n`` and ``reg_rst_n`` are active low and may change at any time. Each must stay low for at least its minimum length from "Resets" in :doc:`interface`, with its clock running throughout. Either may be used alone. Either clock may stop and start again outside its own reset. An access that crosses to the stopped clock waits for it. At power-up both resets must be held until both clocks run, because no output is defined before a reset has acted once. The front end should keep ``raw_valid`` at 0 and the host should keep ``reg_req`` at 0 until then. What each reset clears is listed in "Resets" in :doc:`interface`. The weight banks survive a core reset, so the program need not be loaded again afterwards, but the run bit is cleared and must be set again.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied or driven to 0.
 

@@ -227,7 +227,7 @@ Registers in the core domain are reached through a crossing into ``clk``. An acc
      - register
      - bits ``32i+31:32i`` of the 256-bit staging word, no reset
 
-Reads of a write-only register and accesses to other indexes return 0 and change nothing. A write's data bits that have no field are ignored. A write to ``FRAMING_BREAKS`` changes nothing.
+Reads of a write-only register and accesses to other indexes return 0 and change nothing. A write's data bits that have no field are ignored. A write to ``IDENT``, ``STATUS`` or ``FRAMING_BREAKS`` changes nothing.
 
 Framing status
 ~~~~~~~~~~~~~~
@@ -267,7 +267,7 @@ Batch count clear and wrap
 
 Release 2.1 lets the host restart the batch count, ``STATUS`` bits 31:16, without a core reset, and tell when it has wrapped. It is made as a metal-only ECO on the release 2.0 layout. A write of ``ERROR_CLEAR`` with bit 2 at 1 sets the batch count to 0. The count-wrapped bit, ``STATUS`` bit 4, is set when a completed batch takes the count from 0xFFFF to 0, and stays set until a write of ``ERROR_CLEAR`` with bit 2 at 1 or a core reset. Bits 0, 1 and 2 of ``ERROR_CLEAR`` act independently: any combination of them in one write clears what each clears, and nothing else.
 
-A completed batch is counted at the rising ``clk`` edge at which busy falls. Busy stays 0 for at least one cycle before the next batch starts, so every batch falls on an edge of its own. The core carries out every access in one ``clk`` cycle, and the clear acts at the edge that ends the cycle in which the core carries out the ``ERROR_CLEAR`` write. A completion and a clear in the same cycle are the two at the same edge. A core reset meets them when the synchronized reset first holds the core at that edge. The cases that can meet are these:
+A completed batch is counted at the rising ``clk`` edge at which busy falls. Busy stays 0 for at least one cycle before the next batch starts, so every batch falls on an edge of its own. The core carries out every access in one ``clk`` cycle, and the clear acts at the edge that ends the cycle in which the core carries out the ``ERROR_CLEAR`` write. Reads and writes take the same number of ``clk`` cycles from the request to the cycle in which the core carries them out. A completion and a clear in the same cycle are the two at the same edge. A core reset meets them when the synchronized reset first holds the core at that edge. The cases that can meet are these:
 
 .. list-table:: Meeting cases of the batch count (added in release 2.1)
    :header-rows: 1
@@ -375,7 +375,7 @@ The program is a list of up to 16 layers. The descriptor of layer ``L`` is word 
      - 0
      -
 
-Bits 127:0 are what the partitions receive as the layer's descriptor. A layer with destination 2 is a head layer, has the head bit set and no skip destination, and should be the last. No layer reads the buffer that it writes. The taps times the source and skip channels must be at least 8, because the requantizer needs 8 cycles for an output group of one position group. A 1 x 1 layer on the 4-channel input buffer is therefore written as a 3 x 3 layer with weights on the centre tap only. The output side of a head layer is pixels, and it needs window size 8 or less.
+Bits 127:0 are what the partitions receive as the layer's descriptor. A layer with destination 2 is a head layer, has the head bit set and no skip destination, and should be the last. No layer reads the buffer that it writes. The taps times the source and skip channels must be at least 8, because the requantizer needs 8 cycles for an output group of one position group. A 1 x 1 layer on the 4-channel input buffer is therefore written as a 3 x 3 layer with weights on the centre tap only. The output side of a head layer is pixels, and it needs window size 8 or less. The window lies inside the output grid, and every buffer that a layer reads or writes holds its grid in 256 words. Other descriptors are not allowed.
 
 A layer with ``G`` output groups has ``G`` scale beats. Beat ``g`` holds the scales of output channels ``8g`` to ``8g+7``, channel ``8g+r`` in bits ``16r+15:16r`` as an unsigned number.
 
