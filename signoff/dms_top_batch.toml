@@ -61,7 +61,7 @@ reason = "request level of a core-domain access, held until the acknowledge come
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.payload_write", "u_register_port.payload_index", "u_register_port.payload_data", "u_register_port.staging_word"]
-reason = "held from before the request rises until the acknowledge falls; the core copies them only after its synchronized request"
+reason = "loaded at or before the edge that raises the request and unchanged until the core has copied them; the core copies them only after its synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
