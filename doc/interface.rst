@@ -401,7 +401,7 @@ Each reset passes through a two-stage synchronizer in its own domain, with no as
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - 2 synchronizer stages and the front end's state
 
-A core reset clears the dispatcher, the sequencer, the merge and every partition's control, and clears the run bit, the error bit, the batch count and, from release 1.3, the framing bit and ``FRAMING_BREAKS``, and from release 2.1 the count-wrapped bit. The banks and the SRAMs inside the partitions keep their contents. The engine then hunts for ``raw_first``, and an output frame in flight is cut off without ``rgb_last``. A core-domain access that is in flight when a core reset arrives is acknowledged in the first 3 ``reg_clk`` cycles of the reset if the core carried it out before the reset took hold and the register side had already taken its acknowledge, or else once the reset ends. An access acknowledged during the reset was carried out before it, and the reset clears what it set in the core's registers. An access acknowledged after the reset was carried out after it, and may have been carried out before it as well. After a core reset the host should therefore write ``CONTROL`` again. A ``BANK_WRITE`` in flight has written its word in either case, because the banks are not reset.
+A core reset clears the dispatcher, the sequencer, the merge and every partition's control, and clears the run bit, the error bit, the batch count and, from release 1.3, the framing bit and ``FRAMING_BREAKS``, and from release 2.1 the count-wrapped bit. The banks and the SRAMs inside the partitions keep their contents. The engine then hunts for ``raw_first``, and an output frame in flight is cut off without ``rgb_last``. A core-domain access that is in flight when a core reset arrives is acknowledged either within 3 ``reg_clk`` cycles after edge 3 of the reset, the ``clk`` edge that clears the core's registers, or after the core has left reset. An access acknowledged within those 3 cycles was carried out before edge 3, and the reset clears what it set in the core's registers. After a short reset this acknowledge can come once the reset has ended. An access acknowledged later was carried out after the reset, and may have been carried out before it as well. After a core reset the host should therefore write ``CONTROL`` again. A ``BANK_WRITE`` in flight has written its word in either case, because the banks are not reset.
 
 A register-domain reset alone clears the front end and drops ``reg_ack``. It leaves every core-domain register, the framing bit, ``FRAMING_BREAKS``, the batch count and the count-wrapped bit among them. The staging word and the payload of a crossing are not reset, so a crossing in flight completes in the core with its old data or not at all. The host must restart its access after the reset.
 
